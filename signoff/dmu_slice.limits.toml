@@ -47,3 +47,8 @@ max    = 16
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Outline at RTL freeze: 52% utilization at PLANES = 4
+[[goal]]
+figure = "die_area_um2"
+max    = 19588.1

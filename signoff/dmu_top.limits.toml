@@ -93,3 +93,8 @@ max    = 16
 figure = "latency_spread_cycles"
 value  = "bench_max_latency_cycles - bench_min_latency_cycles"
 max    = 0
+
+# Outline at RTL freeze: three slice dies a row, 12 um channels and strips, the spine
+[[goal]]
+figure = "die_area_um2"
+max    = 160388.5
