@@ -182,7 +182,7 @@ $(B)/4_place.odb: $(B)/place.stamp | $(B)/check.done
 # Clock tree: trees, SRAM clock taps, repair with the built tree's budgets
 # ============================================================================
 
-$(B)/cts.stamp: $(B)/4_place.odb $(SDC) flow/open.tcl flow/cts.tcl $(BLOCK_CLOCKS) \
+$(B)/cts.stamp: $(B)/4_place.odb $(SDC) flow/open.tcl flow/cts.tcl flow/clock_rc.tcl $(BLOCK_CLOCKS) \
                 $(KIT)/kit.tcl $(KIT)/rc.tcl FORCE
 	$(call stamp,$(SETTINGS))
 
@@ -193,7 +193,7 @@ $(B)/5_cts.odb: $(B)/cts.stamp
 # Routing: global route and repair, detailed route, extraction
 # ============================================================================
 
-$(B)/route.stamp: $(B)/5_cts.odb $(SDC) flow/open.tcl flow/route.tcl \
+$(B)/route.stamp: $(B)/5_cts.odb $(SDC) flow/open.tcl flow/route.tcl flow/clock_rc.tcl \
                   $(KIT)/kit.tcl $(KIT)/rc.tcl FORCE
 	$(call stamp,$(SETTINGS))
 
@@ -212,7 +212,8 @@ ROUTED_dmu_slice := $(B)/6_route.odb
 ROUTED_dmu_top   := $(B)/6_2_eco.odb
 export ROUTED    := $(ROUTED_$(LEVEL))
 
-$(B)/eco.stamp: $(B)/6_route.odb $(B)/6_route.spef $(SDC) flow/open.tcl flow/eco.tcl \
+$(B)/eco.stamp: $(B)/6_route.odb $(B)/6_route.spef $(SDC) flow/open.tcl flow/eco.tcl flow/clock_rc.tcl \
+                flow/clock_feed.tcl $(BLOCK_CLOCKS) \
                 $(KIT)/kit.tcl $(KIT)/rc.tcl FORCE
 	$(call stamp,$(SETTINGS))
 

@@ -606,6 +606,29 @@ the registers' mean. The top's clk_pix insertion so comes to about 520 ps at
 SS, of which the trunk from the port to the middle column is shared with the
 slices.
 
+The pads are only as good as the tree stage's estimate of the clock wires.
+At the top about half of each clock net's wire runs on M2 and M3 near its
+sinks, and on the routed top of run R11 the clock nets' resistance was 1.73
+times the estimate's and their capacitance 13% more. The top's tree stages
+so take twice the kit's clock wire resistance and 13% more capacitance
+(flow/clock_rc.tcl); with the kit's values the routed clk_pix insertion had
+come out 174 ps above the tree stage's. The repeaters that the tree
+builder's net repair leaves on the register tree's root are taken out
+before the root moves to the trunk's end, since they stay by the port.
+
+The routed register tree still comes out slower than the tree stage's
+estimate (67 ps in run R12), so the ECO stage pads each slice's clock pin
+again on the extracted parasitics, to within 5 ps of the registers' mean
+less one slice insertion (flow/clock_feed.tcl).
+
+The FIFO places each entry's registers by bit along the whole spine, so
+each entry's gated clock spans about 210 x 50 um, and the tree builder ends
+its H-tree at 15 sinks a region without clustering them. At the top the tree
+stage cuts each leaf net whose registers span more than 40 um of width and
+height together, or number more than 8, at the median of its longer side,
+and drives each part with a BUFx8 of its own, so that each leaf keeps under
+the 60 ps clock slew limit at TT once routed.
+
 clk_axi reaches no slice. The ring ports take half the clk_ring period, so no
 early arrival is planned for clk_ring, and the tree builder balances the
 slices' clk_ring pins by their views. Flat timing across the hierarchy at SS

@@ -7,6 +7,7 @@ source flow/open.tcl
 read_db $build/4_place.odb
 read_constraints
 source $::env(KIT)/rc.tcl
+source flow/clock_rc.tcl
 set_routing_layers \
   -signal [join $kit_layers($level,signal) -] \
   -clock  [join $kit_layers($level,clock) -]
@@ -118,6 +119,99 @@ if {[llength $gates] == 0} {
 }
 
 set_propagated_clock [all_clocks]
+
+# ============================================================================
+# Leaf split
+# ============================================================================
+
+# The builder ends its H-tree at 15 sinks a region and clusters sinks only
+# on its largest nets. The top's FIFO places each entry's registers by bit
+# along the whole spine, so each entry's gated clock spans about 210 x 50 um
+# and its leaf nets held up to 16 registers across 40 x 27 um. Routed half
+# on M2 and M3, such leaves read up to 134 ps of clock slew at TT against
+# the specification's 60 ps (runs R11 and R12). At the top, each leaf whose
+# sinks span more than the reach below is cut in two at the median of its
+# longer side until every part holds at most 8 sinks within 40 um of width
+# and height together, and each part gets a buffer of its own at its centre.
+
+# A leaf's loads are register clock pins and the builder's dummy loads
+# (clkload*); a net with any other load is not a leaf
+proc leaf_sinks {net} {
+  set sinks {}
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      continue
+    }
+    if {![string match clkload* [[$pin getInst] getName]]
+        && ![get_property [sta::find_pin [$pin getName]] is_register_clock]} {
+      return {}
+    }
+    lassign [$pin getAvgXY] found x y
+    lappend sinks [list $pin $x $y]
+  }
+  return $sinks
+}
+
+proc sink_span {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+    [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+proc split_sinks {sinks reach count} {
+  lassign [sink_span $sinks] width height
+  if {[llength $sinks] <= $count && $width + $height <= $reach} {
+    return [list $sinks]
+  }
+  set axis   [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half   [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $reach $count] \
+    [split_sinks [lrange $sorted $half end] $reach $count]]
+}
+
+set leaf_buffer [lsearch -inline $tree_buffers BUFx8*]
+set leaf_reach  [ord::microns_to_dbu 40.0]
+set leaf_count  8
+set split_leaves 0
+set leaf_buffers 0
+if {$level eq "dmu_top"} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set sinks [leaf_sinks $net]
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set parts [split_sinks $sinks $leaf_reach $leaf_count]
+    if {[llength $parts] < 2} {
+      continue
+    }
+    incr split_leaves
+    foreach part $parts {
+      set name "clkbuf_split_$leaf_buffers"
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $leaf_buffer] $name]
+      set part_net [odb::dbNet_create $block ${name}_net]
+      $part_net setSigType CLOCK
+      set xs [lmap sink $part {lindex $sink 1}]
+      set ys [lmap sink $part {lindex $sink 2}]
+      $inst setLocation [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+        [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]
+      $inst setPlacementStatus PLACED
+      [$inst findITerm A] connect $net
+      [$inst findITerm Y] connect $part_net
+      foreach sink $part {
+        set pin [lindex $sink 0]
+        $pin disconnect
+        $pin connect $part_net
+      }
+      incr leaf_buffers
+    }
+  }
+  puts "cts: $split_leaves leaves split with $leaf_buffers buffers"
+}
 estimate_parasitics -placement
 
 # ============================================================================
@@ -371,7 +465,31 @@ if {[llength $block_clocks] > 0} {
   set column_xs [lsort -integer [dict keys $columns]]
   set middle_x  [lindex $column_xs [expr {[llength $column_xs] / 2}]]
 
-  # Root loads of the register tree, moved below to the trunk's end
+  # Root loads of the register tree, moved below to the trunk's end. The
+  # repeaters that the tree builder's net repair put on the root net stay by
+  # the port and would carry the root from the trunk's end back to the port
+  # and out again: in run R10 that detour was 370 um, and its first repeater
+  # read 271 ps of slew at SS. They are taken out first.
+  set repeaters 1
+  while {$repeaters > 0} {
+    set repeaters 0
+    foreach pin [$port_net getITerms] {
+      set inst [$pin getInst]
+      if {[$pin isInputSignal] && [string match wire* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        foreach load [$output getITerms] {
+          if {[$load isInputSignal]} {
+            $load disconnect
+            $load connect $port_net
+          }
+        }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr repeaters
+        break
+      }
+    }
+  }
   set root_loads {}
   foreach pin [$port_net getITerms] {
     lappend root_loads $pin

@@ -8,6 +8,7 @@ read_db $build/6_route.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(KIT)/rc.tcl
+source flow/clock_rc.tcl
 set_routing_layers \
   -signal [join $kit_layers($level,signal) -] \
   -clock  [join $kit_layers($level,clock) -]
@@ -18,6 +19,13 @@ set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $build/6_route.spef
 }
+
+# The port budgets count from the registers' mean arrival, which the
+# constraints take when they are read: read again on the extracted
+# parasitics, as the sign-off command reads them. Read before them, they
+# left an input's hold 1.4 ps short at SS in sign-off that the repair had
+# read as met (run R12).
+read_constraints
 set setup_before [sta::worst_slack -max -scene slow]
 set hold_before  [sta::worst_slack -min -scene fast]
 
@@ -36,6 +44,25 @@ foreach inst [$block getInsts] {
 # sign-off command reads each corner alone and within a few ps of this
 set eco_hold_margin 5.0
 global_route -start_incremental
+
+# The blocks' clock pins are padded to the registers' extracted arrival
+# first, as the tree stage padded them to its estimate
+set feed_lines {}
+if {[info exists ::env(BLOCK_VIEWS)]} {
+  source flow/clock_feed.tcl
+  set feed_lines [pad_block_clocks 5.0]
+  puts [join $feed_lines "\n"]
+  read_constraints
+}
+
+# Slew first: on the routed top of R11, 53 pins read over the 200 ps limit at
+# SS, mostly FIFO entries whose output runs to a distant scan input, where
+# the route stage's estimate had read them within it. The repair sizes its
+# new repeaters on the kit's wire estimate, which reads the top's wires 13%
+# light (RC fit); with a margin of 10 ps, one BUFx2 that it placed drove
+# 117 um across a slice row to 223 ps (run R12). The margin is the route
+# stage's 25 ps.
+repair_design -slew_margin 25
 repair_timing -setup -setup_margin 0
 unset_dont_use $kit_hold_buffers
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -156,6 +183,8 @@ set summary [join [list \
   [format "%-32s %10d"         "Router violations"                $violations] \
   [format "%-32s %10.1f ps"    "Worst slack, SS, repaired"        $setup_repaired] \
   [format "%-32s %10.1f ps"    "Worst hold slack, FF, repaired"   $hold_repaired] \
+  "" \
+  {*}$feed_lines \
 ] "\n"]
 set channel [open $reports/eco.txt w]
 puts $channel $summary

@@ -8,6 +8,7 @@ read_db $build/5_cts.odb
 set ::clock_tree_built 1
 read_constraints
 source $::env(KIT)/rc.tcl
+source flow/clock_rc.tcl
 set_routing_layers \
   -signal [join $kit_layers($level,signal) -] \
   -clock  [join $kit_layers($level,clock) -]

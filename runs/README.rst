@@ -24,9 +24,11 @@ R08    dmu_slice  a810be8  sign-off   +11.8      0           +0.6      0        
 R09    dmu_top    fc69919  GDS        -250.8     -6,502.0    -169.4    118,090   184,426  160,388 (die)
 R10    dmu_top    b978885  GDS        -58.5      -406.0      -61.2     0         0        160,388 (die)
 R11    dmu_top    b978885  ECO        -34.0      -88.6       +3.9      0         0        160,388 (die)
+R12    dmu_top    3e7db33* ECO        -10.0      -21.2       -0.8      0         0        160,388 (die)
 =====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
 
-At the top, the DRC column counts the detailed router's violations; the
+A commit marked * ran with uncommitted changes to its scripts, which its
+record lists and the next commit holds. At the top, the DRC column counts the detailed router's violations; the
 rule deck's result on R10 is in its record. R04 is a run of the top bench
 against the sign-off command's mutant draw, before and after the bench was
 strengthened.

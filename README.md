@@ -71,9 +71,10 @@ of the placed slice. `.ci/run` installs what it needs and calls it.
 
 The flow stages are `make setup synth floorplan pdn gplace place cts route
 finish LEVEL=dmu_slice` (or `LEVEL=dmu_top`), with `THREADS` pinned. At the
-top, `make eco` runs between routing and finishing: it repairs setup and
-hold on the routed database with its extracted parasitics, legalizes only
-the new and resized cells, and routes their nets again. The slice is
+top, `make eco` runs between routing and finishing: on the routed database
+with its extracted parasitics it pads the slices' clock pins to the
+registers' arrival, repairs slew, setup and hold, legalizes only the new and
+resized cells, and routes their nets again. The slice is
 finished from its route, as it was signed off. The top
 brings the slice up to date first unless `SLICE_AS_BUILT=1`. `make signoff`
 rebuilds both levels to GDS and runs the sign-off command and the own checks
