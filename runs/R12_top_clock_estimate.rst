@@ -77,6 +77,31 @@ the slices' clock pins as estimated, so the pins led the registers' mean by
 259 ps instead of one slice insertion (181 ps). The ECO now pads each
 slice's clock pin again on the extracted parasitics (flow/clock_feed.tcl).
 
+That ECO was run by hand on R12's route, with flow/clock_feed.tcl as
+committed after this run and the ECO's slew margin still at 10 ps. It
+added two or three BUFx2 to each pin, which then lay within 5 ps of the
+target (408.6 ps at SS). The sign-off command's slack, clocks, electrical,
+lvs, routing and parasitics checks then read:
+
+.. code-block:: text
+
+   slack        setup met, +11.0 ps at SS; hold -1.4 ps at SS on axi_rdata[16]
+   electrical   1 pin over the 200 ps slew at SS (wire14344/A, 223 ps)
+   clocks       clock slew 137.1 ps at TT on 644 pins; port skew of clk_pix
+                74.3 ps against 57.9 ps
+
+The hold miss is an input whose budget counts from the registers' mean,
+which the ECO had taken before it read the parasitics; it now reads the
+constraints again after them. Flat timing across both netlists on that
+result (``make check-flat-timing``) read FF hold -3.7 ps (15 violators)
+against -98.5 ps on R10, but SS setup -51.7 ps (36 violators) on the same
+inputs that the views read as met. The slice's view gives pix_in_eol a
+setup of 155.7 ps at SS; flat timing reads the path from that pin to
+pix_in_ready about 60 ps worse, since the view holds neither the 5% OCV on
+the slice's own data and clock paths (write_timing_model left the arcs the
+same with the derates set) nor the slower slew that the top's long wire
+brings to the pin.
+
 Clock slew
 ----------
 

@@ -25,6 +25,7 @@ R09    dmu_top    fc69919  GDS        -250.8     -6,502.0    -169.4    118,090  
 R10    dmu_top    b978885  GDS        -58.5      -406.0      -61.2     0         0        160,388 (die)
 R11    dmu_top    b978885  ECO        -34.0      -88.6       +3.9      0         0        160,388 (die)
 R12    dmu_top    3e7db33* ECO        -10.0      -21.2       -0.8      0         0        160,388 (die)
+R13    dmu_top    68fbf7e  sign-off   -52.1      -110.0      +1.5      0         0        160,388 (die)
 =====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -35,7 +36,7 @@ strengthened.
 
 The pictures slice_place.png and top_place.png show the placed databases of
 R02 and R03, slice_final.png the signed-off slice of R08 and top_final.png
-the routed top of R10. Sign-off's
+the routed top of R13. Sign-off's
 timing, layout and deck groups on R06 pass but for electrical (4 SRAM data
 pins at 221 ps of slew against 200 ps), with 0.48% IR drop, 17.6 mW, and
 234 ps of clk_pix insertion at SS. They were made by flow/picture.tcl, for example::

@@ -17,15 +17,16 @@ implemented on ASAP7 with the project's own OpenROAD flow.
 The RTL of both levels is complete at full size, with PLANES = 4, and is
 frozen at commit 5642c03 (specification, section 11.1). Both benches pass on
 it. The slice is signed off: the sign-off command gives SIGNOFF PASS on the
-routed slice of run R08 in both modes. The top is routed to GDS with the
-slice as a block, without global route overflow or router violations (run
-R10). Its function, equivalence, crossing, drc, LVS, power and IR checks
-pass. The ECO stage then repaired its hold at every corner and brought its
-setup miss to 34.0 ps on four inputs that cross a slice row (run R11). It
-still misses setup and its clock slew and data slew limits, so the top is
-not signed off. Its open items
-stand in `signoff/pending` with their figures. The design as a whole is
-therefore not signed off. Runs are recorded in `runs/`.
+routed slice of run R08 in both modes, and on the same slice rebuilt from
+commit 68fbf7e. The top is routed to GDS with the slice as a block (run
+R13). Its function, equivalence, crossing, LVS, power and routing checks
+pass, its clock slew is over the limit on one pin where it was over on 685,
+and hold is met at every corner. It still misses setup on four inputs that
+cross a slice row, data slew on 95 pins, the port skew of clk_pix and, now
+that the slices' power counts, the top's share of IR drop; drc was last run
+on R10. The top is therefore not signed off. Its open items stand in
+`signoff/pending` with their figures. The design as a whole is not signed
+off. Runs are recorded in `runs/`.
 
 ## Targets and results
 
@@ -37,8 +38,8 @@ are estimates in that respect.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Pixel clock | 864 MHz (1.1574 ns) | slice signed off at 1.1574 ns | R08, a810be8 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +11.8 ps; top -34.0 ps (4 endpoints) after the ECO, -58.5 ps before | R08, a810be8; R11, R10, b978885 |
-| Hold at SS and FF, 8 ps | >= 0 | slice +0.6 ps at FF; top +3.9 ps at FF and +26.4 ps at SS after the ECO, -61.2 ps at FF before | R08, a810be8; R11, R10, b978885 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +11.8 ps; top -52.1 ps (4 endpoints); met (+11.0 ps) on R12's route with the ECO's clock pin pads | R08, a810be8; R13, 68fbf7e; R12, 3e7db33* |
+| Hold at SS and FF, 8 ps | >= 0 | slice +0.6 ps at FF; top +1.5 ps at SS, +8.7 ps at TT, +1.9 ps at FF | R08, a810be8; R13, 68fbf7e |
 | Throughput, top | >= 5.18 Gpixel/s | 5.184 Gpixel/s | top bench test=workload, b7090a9 |
 | Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | R08 bench, a810be8 |
 | Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R08 bench; top bench, b7090a9 |
@@ -50,13 +51,15 @@ are estimates in that respect.
 | Design cells | about 164,000 | 171,218 logic cells at both levels (sign-off count) | R09, fc69919 |
 | Top cells of its own | 14,000 planned | 13,715 at synthesis, 13,856 logic and 29,759 placed cells routed | R03; R10, b978885 |
 | Top channels | <= 12 um | 12 um, spine 60.456 um, die 382.752 x 419.04 um | R10, b978885 |
-| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.64%; top 0.43% | R08; R10, b978885 |
+| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.64%; top 2.50% with the slices' 104.7 mW (0.43% on R10 without them) | R08; R13, 68fbf7e |
 | Slice clock insertion | <= 200 ps at SS (plan) | 197.2 ps | R08, a810be8 |
+| Clock slew at TT | <= 60 ps | slice passes; top 71.3 ps on 1 of 6,212 clock pins (136.9 ps on 685 in R11) | R08; R13, 68fbf7e |
+| Port register skew, clk_pix | <= 57.9 ps | slice passes; top 93.4 ps at SS (pix_out_hsync, pix_out_vsync) | R08; R13, 68fbf7e |
 | RC fit | within 5% of OpenRCX | slice: wire capacitance -0.64%, but 133 of the 1,000 worst paths over 5% (worst 19.6%); top wire capacitance -13.3%, 583 paths over 5% | R08; R10, b978885 |
 | Post-CTS correlation | within 25 ps | slice 2.9 ps against the flow's routed slack, 16.0 ps against sign-off's; top 64.2 ps and 49.4 ps off | R08; R10, b978885 |
 | Flat timing across the hierarchy | no negative slack | setup -62.6 ps, hold -18.5 ps at SS, hold -98.5 ps at FF; stripe 0 out +49.3 ps, stripe 2 in -79.0 ps (DR-12) | R10, b978885 |
-| DRC and LVS | clean | slice drc and lvs pass; top drc and lvs pass, 0 router violations (drc on the command's 328 sampled windows of 1,638) | R08; R10, b978885 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL (slack, clocks and electrical open) | R08; R10, R11, b978885 |
+| DRC and LVS | clean | slice drc and lvs pass; top lvs passes and 0 router violations on R13; top drc passed on R10 (the command's 328 sampled windows of 1,638) and was not run on R13 | R08; R13, 68fbf7e; R10, b978885 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL (ir failed; slack, clocks, electrical and record open; drc not run) | R08, and 68fbf7e; R13, 68fbf7e |
 
 ## Test command
 
