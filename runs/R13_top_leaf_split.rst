@@ -87,3 +87,17 @@ Against R12, the leaf split took the clock slew from 645 pins over the
 limit to 1, and hold is met at every corner. Setup and data slew are worse,
 both from the ECO's repeaters; the ECO of R12, whose slew repair used a
 10 ps margin, left one such pin.
+
+Own checks
+----------
+
+``make own-dmu_top`` on R13: the reset simulations of the RTL and of the
+routed netlists, the scan flush, the SLVT share and the floorplan check
+pass; three fail:
+
+.. code-block:: text
+
+   rc_fit        wire capacitance -13.04%, 652 paths over 5%
+   stage_margin  setup 74.0 ps off the routed slack (-98.3 ps flow, post-CTS +5.7 ps)
+   flat_timing   SS func setup -127.4 ps (48), hold +6.1 ps; stripe 2 in -89.9 ps
+                 FF func hold -13.9 ps (49); SS shift hold -2.3 ps; FF shift hold -21.6 ps

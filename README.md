@@ -55,9 +55,9 @@ are estimates in that respect.
 | Slice clock insertion | <= 200 ps at SS (plan) | 197.2 ps | R08, a810be8 |
 | Clock slew at TT | <= 60 ps | slice passes; top 71.3 ps on 1 of 6,212 clock pins (136.9 ps on 685 in R11) | R08; R13, 68fbf7e |
 | Port register skew, clk_pix | <= 57.9 ps | slice passes; top 93.4 ps at SS (pix_out_hsync, pix_out_vsync) | R08; R13, 68fbf7e |
-| RC fit | within 5% of OpenRCX | slice: wire capacitance -0.64%, but 133 of the 1,000 worst paths over 5% (worst 19.6%); top wire capacitance -13.3%, 583 paths over 5% | R08; R10, b978885 |
-| Post-CTS correlation | within 25 ps | slice 2.9 ps against the flow's routed slack, 16.0 ps against sign-off's; top 64.2 ps and 49.4 ps off | R08; R10, b978885 |
-| Flat timing across the hierarchy | no negative slack | setup -62.6 ps, hold -18.5 ps at SS, hold -98.5 ps at FF; stripe 0 out +49.3 ps, stripe 2 in -79.0 ps (DR-12) | R10, b978885 |
+| RC fit | within 5% of OpenRCX | slice: wire capacitance -0.64%, but 133 of the 1,000 worst paths over 5% (worst 19.6%); top wire capacitance -13.0%, 652 paths over 5% | R08; R13, 68fbf7e |
+| Post-CTS correlation | within 25 ps | slice 2.9 ps against the flow's routed slack, 16.0 ps against sign-off's; top 74.0 ps off its routed slack | R08; R13, 68fbf7e |
+| Flat timing across the hierarchy | no negative slack | setup -127.4 ps, hold +6.1 ps at SS, hold -13.9 ps at FF; stripe 0 out +6.6 ps, stripe 2 in -89.9 ps (DR-12) | R13, 68fbf7e |
 | DRC and LVS | clean | slice drc and lvs pass; top lvs passes and 0 router violations on R13; top drc passed on R10 (the command's 328 sampled windows of 1,638) and was not run on R13 | R08; R13, 68fbf7e; R10, b978885 |
 | Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top SIGNOFF FAIL (ir failed; slack, clocks, electrical and record open; drc not run) | R08, and 68fbf7e; R13, 68fbf7e |
 
