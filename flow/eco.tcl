@@ -181,9 +181,68 @@ puts "eco: [llength $changed] cells added or resized, [llength $nets] nets route
 # Detailed route of the changed nets
 # ============================================================================
 
+# A pin of a cell that the ECO left alone can still lose its access point
+# (DRT-1231, run R14). The nets of every cell within a few um of it are then
+# routed again, and the router runs once more.
+proc unrouted_pins {log} {
+  set channel [open $log]
+  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
+  close $channel
+  set names {}
+  foreach {line pin} $pins {
+    dict set names $pin 1
+  }
+  return [dict keys $names]
+}
+
+proc free_pin_area {block pins reach} {
+  set areas {}
+  foreach pin $pins {
+    set inst [$block findInst [regsub {/[^/]*$} $pin {}]]
+    if {$inst eq "NULL"} {
+      error "eco: no cell for the pin $pin that the router could not reach"
+    }
+    set box [$inst getBBox]
+    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach area $areas {
+      lassign $area x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+            dict set nets [$net getName] $net
+          }
+        }
+      }
+    }
+  }
+  global_route -start_incremental
+  foreach net [dict values $nets] {
+    odb::dbWire_destroy [$net getWire]
+  }
+  global_route -end_incremental
+  return [dict size $nets]
+}
+
+set retries 0
 if {[llength $nets] > 0} {
-  tee -file $reports/${tag}_detailed.txt \
-    [list detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1]
+  set route_log $reports/${tag}_detailed.txt
+  set route [list detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1]
+  while {[catch {tee -file $route_log $route} message]} {
+    set pins [unrouted_pins $route_log]
+    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $retries == 2} {
+      error $message
+    }
+    incr retries
+    set freed [free_pin_area $block $pins [ord::microns_to_dbu 3.0]]
+    puts "eco: no access point on [join $pins {, }], $freed nets around them routed again"
+    file rename -force $route_log $reports/${tag}_detailed_$retries.txt
+  }
   global_connect
 }
 write_db $build/$out.odb
@@ -191,9 +250,7 @@ write_db $build/$out.odb
 # The next round reads this round's extracted parasitics. Extraction drops
 # the router's patches, so it follows the database.
 if {$round == 1} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-  write_spef $build/$out.spef
+  extract_routed $build/$out.spef
 }
 
 # ============================================================================
@@ -214,6 +271,7 @@ set summary [join [list \
   [format "%-32s %10d"         "Cells added or resized"           [llength $changed]] \
   [format "%-32s %10d"         "Nets routed again"                [llength $nets]] \
   [format "%-32s %10d"         "Router violations"                $violations] \
+  [format "%-32s %10d"         "Router restarts (DRT-1231)"       $retries] \
   [format "%-32s %10.1f ps"    "Worst slack, SS, repaired"        $setup_repaired] \
   [format "%-32s %10.1f ps"    "Worst hold slack, FF, repaired"   $hold_repaired] \
   "" \

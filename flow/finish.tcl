@@ -35,9 +35,7 @@ write_verilog -remove_cells $physical $build/final.v
 # Parasitics and final timing
 # ============================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/final.spef
+extract_routed $build/final.spef
 foreach corner $corners {
   read_spef -corner $corner $build/final.spef
 }

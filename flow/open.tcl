@@ -48,6 +48,17 @@ proc read_wire_values {} {
   }
 }
 
+# Extraction with the kit's cut resistances, which the database lacks
+proc extract_routed {spef} {
+  set tech [ord::get_db_tech]
+  foreach {name ohms} [array get ::kit_cut_resistance] {
+    [$tech findLayer $name] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+}
+
 # The flow reads the func constraints with scan_en left free, so that the
 # shift paths are repaired too. Sign-off holds it by case analysis per mode.
 proc read_constraints {} {

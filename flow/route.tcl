@@ -88,6 +88,11 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin $kit_setup_margin(route)
 
+# The setup repair removes buffers it finds slow, and on R15 took those off
+# the crossing into stripe 5, whose slice pin then read 412 ps of slew
+# against its 150 ps. Slew is repaired again after it.
+repair_design -slew_margin 25
+
 # Hold repair on global route parasitics, at the slice
 if {$level ne "dmu_top"} {
   set cells_before_hold [llength [$block getInsts]]
@@ -135,9 +140,7 @@ write_db $build/6_route.odb
 
 # One extraction, read at each corner, since a single read leaves the fast
 # corner's hold a few ps off
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
-write_spef $build/6_route.spef
+extract_routed $build/6_route.spef
 foreach corner $corners {
   read_spef -corner $corner $build/6_route.spef
 }

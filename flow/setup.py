@@ -219,6 +219,16 @@ def main():
             if isinstance(value, tuple):
                 value = "{" + " ".join(value) + "}"
             kit.append(f"{'set kit_layers(' + level + ',' + use + ')':<40} {value}")
+    # Cut resistance for extraction, in ohms. The technology LEF gives none,
+    # so OpenRCX took about 78 ohms a cut from its rules where the kit's
+    # estimates give 6 to 17, and read the routed top of R14 47 ps slower at
+    # SS than sign-off. V0 is left to the cells' pins and V9 takes V8's value.
+    cuts = {words[2]: float(words[4]) * 1000 for words in read_rc() if words[1] == "-via"}
+    highest = max(cuts, key=lambda name: int(name[1:]))
+    cuts = {"V0": 0.0, **cuts, f"V{int(highest[1:]) + 1}": cuts[highest]}
+    kit += ["", "# Cut resistance for extraction, ohms", "array set kit_cut_resistance {"]
+    kit += [f"  {name:<4}{ohms:g}" for name, ohms in cuts.items()]
+    kit += ["}"]
     kit += ["", "# Setup margin by stage, in ps", "array set kit_setup_margin {"]
     kit += [f"  {stage:<8}{margin}" for stage, margin in SETUP_MARGIN]
     kit += ["}", ""]
