@@ -576,15 +576,25 @@ route with per-layer wire resistance and capacitance and a resistance for
 each via. Each level's values are fitted by least squares to OpenRCX on a
 routed database of that level, and scaled by the routed length or via
 count over the estimate's, because the estimate runs M2 from every pin to
-the centre of its gcell and counts vias by gcell. The slice's values come
-from the routed slice of run R06 (flow/layer_rc.tcl). The top reads them
-too, and over them its own, fitted on the routed top of run R13
-(flow/layer_rc_top.tcl). With the slice's values alone the top's wire
+the centre of its gcell and counts vias by gcell. A fitted value is held
+within half and one and a half times the kit's, since a layer that few
+nets use is poorly determined by the fit. The slice's values come from
+the routed slice of run R17 (flow/layer_rc.tcl). The top reads them too,
+and over them its own, fitted on the routed top of run R14
+(flow/layer_rc_top.tcl), whose capacitance on M5 and M7 is held at half
+the kit's. With the slice's values alone the top's wire
 capacitance read 13% low against OpenRCX, most of it on M2, where the
 top's scale from estimated to routed length differs from the slice's
 (0.78 against 0.53), and on M7, which the slice does not route. The fit's
 report gives each layer's routed and estimated length beside the kit's,
 the fitted and the scaled values.
+
+Every extraction in the flow takes the kit's cut resistances (17.2 ohms
+on V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 above), as the
+sign-off command does. The technology LEF gives none, and until run R17
+the extraction took whatever value the wire estimates had last set for
+each via, up to 86 ohms a cut at the top. That read the routed top of
+run R14 47 ps slower at SS than sign-off.
 
 9 Clocking
 ==========
