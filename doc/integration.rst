@@ -427,6 +427,13 @@ Chains                Level  Clock     Flip-flops       Run
 26                    top    clk_ring  411              R13
 ====================  =====  ========  ===============  =====
 
+The stitch runs after global placement. It takes the flip-flops of one
+clock gate, or of the free clock, in pieces of at most 150 um of width and
+height together, orders the pieces along the core, and walks each piece
+from one flip-flop to the nearest, so that few scan hops pass between
+branches of the clock tree. The stitch report gives the hops that change
+clock net.
+
 The chains shift with scan_en at 1 and the three clocks at 100 MHz,
 asynchronous to each other (section 4.2). The clock gates are ICG cells with
 scan_en on the test enable, so they are open in shift. The reset

@@ -38,6 +38,11 @@ BRANCH_BUFFER = "BUFx6f_ASAP7_75t_L"
 # Cells that pass the clock on, and the input they take it from
 CLOCK_PASS = {"ICG": "CLK", "BUF": "A", "CKINV": "A", "INV": "A"}
 
+# Scan order pieces: flops of one clock net, at most this wide and high
+# together, in um. Smaller pieces cost more clock net changes and no less
+# wire, since each piece is walked flop to nearest flop.
+PIECE_REACH = 150.0
+
 
 def open_block(path):
     # The Tech must outlive the block, so it is returned with it
@@ -197,6 +202,94 @@ def snake_order(flops, block, strips):
     return sorted(flops, key=key)
 
 
+def clock_net(inst):
+    net = inst.findITerm("CLK").getNet()
+    return net.getName() if net is not None else None
+
+
+def bisect(flops, reach):
+    # Halve at the median across the longer side until the piece is compact
+    xs = [location(inst)[0] for inst in flops]
+    ys = [location(inst)[1] for inst in flops]
+    width = max(xs) - min(xs)
+    height = max(ys) - min(ys)
+    if len(flops) < 2 or width + height <= reach:
+        return [flops]
+    axis = 0 if width >= height else 1
+    ordered = sorted(flops, key=lambda inst: location(inst)[axis])
+    half = len(ordered) // 2
+    return bisect(ordered[:half], reach) + bisect(ordered[half:], reach)
+
+
+def clock_order(flops, block, strips):
+    # A scan hop from one clock gate's branch to another's, or to the free
+    # tree, sees the skew between the branches and draws hold buffers, so
+    # flops run in pieces of one clock net, taken along the snake.
+    core = block.getCoreArea()
+    width = max(1, (core.xMax() - core.xMin()) // strips)
+    reach = int(PIECE_REACH * block.getDbUnitsPerMicron())
+
+    def strip_of(x):
+        return min(strips - 1, max(0, (x - core.xMin()) // width))
+
+    def key(strip, y):
+        return (strip, y if strip % 2 else -y)
+
+    # Pieces by clock net and strip
+    groups = {}
+    for inst in flops:
+        strip = strip_of(location(inst)[0])
+        groups.setdefault((clock_net(inst), strip), []).append(inst)
+    pieces = []
+    for (net, strip), members in groups.items():
+        pieces += [(strip, piece) for piece in bisect(members, reach)]
+
+    def centroid(entry):
+        strip, piece = entry
+        return key(strip, sum(location(inst)[1] for inst in piece) / len(piece))
+
+    # Each piece is walked from the flop nearest the last one placed, and
+    # the first from its end along the snake
+    ordered = []
+    for strip, piece in sorted(pieces, key=centroid):
+        if ordered:
+            start = location(ordered[-1])
+        else:
+            start = location(min(piece, key=lambda inst: key(strip, location(inst)[1])))
+        ordered += nearest_walk(piece, start)
+    return ordered
+
+
+def nearest_walk(flops, start):
+    # Greedy walk to the nearest flop not yet taken
+    left = [(location(inst), inst) for inst in flops]
+    walk = []
+    x, y = start
+    while left:
+        index = min(range(len(left)), key=lambda i: abs(left[i][0][0] - x) + abs(left[i][0][1] - y))
+        (x, y), inst = left.pop(index)
+        walk.append(inst)
+    return walk
+
+
+def cut_chains(ordered, count):
+    size = -(-len(ordered) // count)
+    return [ending_off_sync(ordered[number * size:(number + 1) * size]) for number in range(count)]
+
+
+def hop_figures(chains):
+    # Flop to flop hops that change clock net, and their length in um
+    changes = 0
+    length = 0
+    for chain in chains:
+        for previous, inst in zip(chain, chain[1:]):
+            if clock_net(previous) != clock_net(inst):
+                changes += 1
+            (x0, y0), (x1, y1) = location(previous), location(inst)
+            length += abs(x1 - x0) + abs(y1 - y0)
+    return changes, length
+
+
 def ending_off_sync(chain):
     # A chain must not end on a synchronizer's first stage
     for index in range(len(chain) - 1, -1, -1):
@@ -247,17 +340,21 @@ def stitch(block, level):
         sys.exit(f"scan: flops on clocks without a chain: {sorted(map(str, stray))}")
 
     report = [f"{'Chain':<7}{'Clock':<10}{'Flops':>7}  {'First':<40} Last"]
+    hops = []
     for clock, bits in CHAINS[level]:
         members = domains.get(clock, [])
         if not members:
             sys.exit(f"scan: no flops on {clock}")
 
-        # Two strips a chain, so each starts and ends near the spine side pins
-        ordered = snake_order(members, block, 2 * len(bits))
-        size = -(-len(ordered) // len(bits))
-        for number, bit in enumerate(bits):
-            chain = ending_off_sync(ordered[number * size:(number + 1) * size])
+        # Two strips a chain, so each starts and ends near the spine side pins.
+        # The plain snake is kept for the report's comparison only.
+        strips = 2 * len(bits)
+        chains = cut_chains(clock_order(members, block, strips), len(bits))
+        snake_chains = cut_chains(snake_order(members, block, strips), len(bits))
+        hops.append((clock, sum(len(chain) - 1 for chain in chains),
+                     hop_figures(snake_chains), hop_figures(chains)))
 
+        for bit, chain in zip(bits, chains):
             # Scan in, flop to flop, scan out
             source = port_bit(block, "scan_in", bit)
             if source.getNet() is None:
@@ -277,6 +374,15 @@ def stitch(block, level):
                 drop_idle_tie(tied)
             report.append(f"{bit:<7}{clock:<10}{len(chain):>7}  {chain[0].getName():<40} "
                           f"{chain[-1].getName()}")
+
+    # Flop to flop hops against the plain snake
+    microns = block.getDbUnitsPerMicron()
+    report.append("")
+    report.append(f"{'Scan hops':<10}{'Count':>8}{'Net changes':>14}{'(snake)':>10}"
+                  f"{'Length, um':>13}{'(snake)':>10}")
+    for clock, count, (snake_changes, snake_length), (changes, length) in hops:
+        report.append(f"{clock:<10}{count:>8}{changes:>14}{snake_changes:>10}"
+                      f"{length / microns:>13.0f}{snake_length / microns:>10.0f}")
 
     pins, buffers = enable_tree(block)
     report.append("")
