@@ -28,7 +28,7 @@ R12    dmu_top    3e7db33* ECO        -10.0      -21.2       -0.8      0        
 R13    dmu_top    68fbf7e  sign-off   -52.1      -110.0      +1.5      0         0        160,388 (die)
 R14    dmu_top    89fd7e4  sign-off   +1.5       0           -26.6     0         0        160,388 (die)
 R15    dmu_top    121a500  ECO        -16.0      n/a         +5.0      15        0        160,388 (die)
-R17    dmu_slice  8a9ff9c  gl. route  +5.9       0           +19.2     0         n/a      19,588 (die)
+R18    dmu_slice  77a118c  gl. route  +5.9       0           +19.2     0         n/a      19,588 (die)
 =====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -40,7 +40,7 @@ give the commits at which each stage ran. R04 is a run of the top bench
 against the sign-off command's mutant draw, before and after the bench was
 strengthened. R16 is also a bench run, in which the top bench catches one
 more mutant of that draw and proofs show three of its survivors
-equivalent. R17 compares the slice's scan order by clock net with the
+equivalent. R18 compares the slice's scan order by clock net with the
 old snake through global route.
 
 The pictures slice_place.png and top_place.png show the placed databases of

@@ -1,8 +1,8 @@
 .. ==========================================================================
-.. R17_slice_scan_order.rst  --  slice scan chains stitched by clock net
+.. R18_slice_scan_order.rst  --  slice scan chains stitched by clock net
 .. ==========================================================================
 
-R17 Slice scan chains stitched by clock net
+R18 Slice scan chains stitched by clock net
 ===========================================
 
 The routed slice carried 5,186 hold buffers from global route and
@@ -22,7 +22,7 @@ clk_axi chain 1,446, against 61 and 143 at 150 um, with no shorter wire.
 
 The slice was built twice through the clock tree with
 ``make cts LEVEL=dmu_slice THREADS=4``, from commit 295e28e with the old
-snake and from commit 8a9ff9c with the new order. The old snake gave
+snake and from commit 8a9ff9c with the new order (its flow/scan.py is that of commit 77a118c). The old snake gave
 exactly the figures of the slice's last full build. The first part of flow/route.tcl, up to the
 database after global route, then ran on each tree database. The stitch
 reports the hops of both orders:
