@@ -102,3 +102,13 @@ of clknet_3_2_0, against a mean of 587.7 ps, and padded the slices' clock
 pins to between 403.4 and 410.8 ps against 406.3 ps. Its detailed route
 ended with no violation, and the second round, on the first's extracted
 parasitics, found every slice pin and port register within its tolerance.
+
+The second round repaired 144 slew pins, 43 setup and 185 hold endpoints
+and routed 8,460 nets again. Its detailed route was stopped twice without
+a result: first by the end of the session that started it, and then,
+started again from the first round's database, in its first pass, still
+at 8,301 violations after 28 minutes on six threads. It was stopped there
+for run R17, which repeats the route and ECO with extraction at the kit's
+cut resistances (section 8.3 of the specification), so the first round's
+extracted parasitics, on which the second round repairs, no longer hold.
+R15 has no finished database and no sign-off figures.
