@@ -216,14 +216,25 @@ ROUTED_dmu_slice := $(B)/6_route.odb
 ROUTED_dmu_top   := $(B)/6_3_eco.odb
 export ROUTED    := $(ROUTED_$(LEVEL))
 
-$(B)/eco.stamp: $(B)/6_route.odb $(B)/6_route.spef $(SDC) flow/open.tcl flow/eco.tcl flow/clock_rc.tcl \
+$(B)/eco.stamp: $(B)/6_route.odb $(B)/6_route.spef $(SDC) flow/open.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_rc.tcl \
                 flow/clock_feed.tcl $(BLOCK_CLOCKS) \
                 $(KIT)/kit.tcl $(KIT)/rc.tcl $(LEVEL_RC) FORCE
 	$(call stamp,$(SETTINGS))
 
+# Each round repairs in one session and routes in another, which starts
+# again (exit status 3) while the router finds pins without access
+define eco_round
+	$(call time,eco_$(1)) env ECO_ROUND=$(1) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
+	for attempt in 1 2 3; do \
+	  $(call time,eco_route_$(1)) env ECO_ROUND=$(1) $(OPENROAD) -log $(LOGS)/$(2)_route_$$attempt.log \
+	    flow/eco_route.tcl; \
+	  status=$$?; test $$status -eq 3 || break; \
+	done; test $$status -eq 0
+endef
+
 $(B)/6_2_eco.odb $(B)/6_2_eco.spef $(B)/6_3_eco.odb &: $(B)/eco.stamp
-	$(call time,eco) env ECO_ROUND=1 $(OPENROAD) -log $(LOGS)/6_2_eco.log flow/eco.tcl
-	$(call time,eco_2) env ECO_ROUND=2 $(OPENROAD) -log $(LOGS)/6_3_eco.log flow/eco.tcl
+	$(call eco_round,1,6_2_eco)
+	$(call eco_round,2,6_3_eco)
 
 # ============================================================================
 # Finishing: fill, final database, netlist, parasitics, GDS

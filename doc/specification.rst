@@ -82,7 +82,9 @@ shift    scan_en = 1    clk_pix, clk_axi and clk_ring at 100 MHz, unrelated
 =======  =============  ===================================================
 
 Every flip-flop is on a scan chain, and each chain holds the flip-flops of one
-clock domain. Clock gates are ICG cells behind dmu_clock_gate, with scan_en on
+clock domain. Within a chain, the flip-flops of one clock gate, or of the
+free clock, follow each other in pieces of at most 150 um, so that few scan
+hops pass between branches of the clock tree and need hold buffers. Clock gates are ICG cells behind dmu_clock_gate, with scan_en on
 the test enable. SRAMs are behind dmu_sram_256x128 and dmu_sram_256x64, and
 two-stage synchronizers behind dmu_sync.
 

@@ -12,6 +12,7 @@ set round $::env(ECO_ROUND)
 set stem  [dict get {1 6_route 2 6_2_eco} $round]
 set out   [dict get {1 6_2_eco 2 6_3_eco} $round]
 set tag   [dict get {1 eco 2 eco_2} $round]
+file delete $reports/${tag}_unreached.txt
 
 read_db $build/$stem.odb
 set ::clock_tree_built 1
@@ -178,106 +179,16 @@ global_route -end_incremental -congestion_report_file $reports/congestion_$tag.r
 puts "eco: [llength $changed] cells added or resized, [llength $nets] nets routed again"
 
 # ============================================================================
-# Detailed route of the changed nets
+# Handover to the route session
 # ============================================================================
 
-# A pin of a cell that the ECO left alone can still lose its access point
-# (DRT-1231, run R14). The nets of every cell within a few um of it are then
-# routed again, and the router runs once more.
-proc unrouted_pins {log} {
-  set channel [open $log]
-  set pins [regexp -all -inline -line {Pin (\S+) does not have access point} [read $channel]]
-  close $channel
-  set names {}
-  foreach {line pin} $pins {
-    dict set names $pin 1
-  }
-  return [dict keys $names]
+# The detailed route runs in a session of its own, which can be started
+# again from this database (flow/eco_route.tcl)
+write_db $build/${out}_repaired.odb
+set channel [open $reports/${tag}_repair.tcl w]
+foreach name {setup_before hold_before setup_repaired hold_repaired feed_lines} {
+  puts $channel [list set $name [set $name]]
 }
-
-proc free_pin_area {block pins reach} {
-  set areas {}
-  foreach pin $pins {
-    set inst [$block findInst [regsub {/[^/]*$} $pin {}]]
-    if {$inst eq "NULL"} {
-      error "eco: no cell for the pin $pin that the router could not reach"
-    }
-    set box [$inst getBBox]
-    lappend areas [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
-      [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-  }
-  set nets [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    foreach area $areas {
-      lassign $area x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            dict set nets [$net getName] $net
-          }
-        }
-      }
-    }
-  }
-  global_route -start_incremental
-  foreach net [dict values $nets] {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-  return [dict size $nets]
-}
-
-set retries 0
-if {[llength $nets] > 0} {
-  set route_log $reports/${tag}_detailed.txt
-  set route [list detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1]
-  while {[catch {tee -file $route_log $route} message]} {
-    set pins [unrouted_pins $route_log]
-    if {![string match *DRT-1231* $message] || [llength $pins] == 0 || $retries == 2} {
-      error $message
-    }
-    incr retries
-    set freed [free_pin_area $block $pins [ord::microns_to_dbu 3.0]]
-    puts "eco: no access point on [join $pins {, }], $freed nets around them routed again"
-    file rename -force $route_log $reports/${tag}_detailed_$retries.txt
-  }
-  global_connect
-}
-write_db $build/$out.odb
-
-# The next round reads this round's extracted parasitics. Extraction drops
-# the router's patches, so it follows the database.
-if {$round == 1} {
-  extract_routed $build/$out.spef
-}
-
-# ============================================================================
-# Report
-# ============================================================================
-
-# Slack after repair is the resizer's, on the route's parasitics and
-# estimates for the new nets. The finishing stage extracts the result.
-set violations 0
-if {[file exists $reports/${tag}_drc.rpt]} {
-  set channel [open $reports/${tag}_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-set summary [join [list \
-  [format "%-32s %10.1f ps"    "Worst slack, SS, routed"          $setup_before] \
-  [format "%-32s %10.1f ps"    "Worst hold slack, FF, routed"     $hold_before] \
-  [format "%-32s %10d"         "Cells added or resized"           [llength $changed]] \
-  [format "%-32s %10d"         "Nets routed again"                [llength $nets]] \
-  [format "%-32s %10d"         "Router violations"                $violations] \
-  [format "%-32s %10d"         "Router restarts (DRT-1231)"       $retries] \
-  [format "%-32s %10.1f ps"    "Worst slack, SS, repaired"        $setup_repaired] \
-  [format "%-32s %10.1f ps"    "Worst hold slack, FF, repaired"   $hold_repaired] \
-  "" \
-  {*}$feed_lines \
-] "\n"]
-set channel [open $reports/$tag.txt w]
-puts $channel $summary
+puts $channel [list set changed_count [llength $changed]]
+puts $channel [list set nets_count [llength $nets]]
 close $channel
-puts $summary
