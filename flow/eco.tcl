@@ -26,6 +26,11 @@ set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]
 
+# Nets that the repair adds or changes get placement estimates. With the
+# SPEF alone the resizer took the new nets' wires as free (EST-0027), and
+# the second round of R19 drove 33.7 fF with a BUFx2. The SPEF, read after
+# them, holds for every net that the repair leaves alone.
+estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/$stem.spef
 }
