@@ -26,11 +26,6 @@ set_dont_use $kit_dont_use
 
 set block [ord::get_db_block]
 
-# Nets that the repair adds or changes get placement estimates. With the
-# SPEF alone the resizer took the new nets' wires as free (EST-0027), and
-# the second round of R19 drove 33.7 fF with a BUFx2. The SPEF, read after
-# them, holds for every net that the repair leaves alone.
-estimate_parasitics -placement
 foreach corner $corners {
   read_spef -corner $corner $build/$stem.spef
 }
@@ -83,13 +78,18 @@ puts [join $feed_lines "\n"]
 
 # Slew first: on the routed top of R11, 53 pins read over the 200 ps limit at
 # SS, mostly FIFO entries whose output runs to a distant scan input, where
-# the route stage's estimate had read them within it. The repair sizes its
-# new repeaters on the kit's wire estimate, which reads the top's wires 13%
-# light (RC fit); with a margin of 10 ps, one BUFx2 that it placed drove
-# 117 um across a slice row to 223 ps (run R12). The margin is the route
-# stage's 25 ps.
+# the route stage's estimate had read them within it. The margin is the
+# route stage's 25 ps. With parasitics from the SPEF the resizer has no
+# estimate for the nets it creates (EST-0027) and takes their wires as
+# free, and estimates made alongside the SPEF stop it (EST-0104). Its
+# BUFx2 repeaters then drove 33.7 fF at 170 ps in R19, so new repeaters
+# are BUFx6f or stronger.
+set weak_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}]
+set_dont_use $weak_buffers
 repair_design -slew_margin 25
 repair_timing -setup -setup_margin 0
+unset_dont_use $weak_buffers
+set_dont_use $kit_dont_use
 unset_dont_use $kit_hold_buffers
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $kit_dont_use
