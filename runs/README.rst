@@ -28,7 +28,10 @@ R12    dmu_top    3e7db33* ECO        -10.0      -21.2       -0.8      0        
 R13    dmu_top    68fbf7e  sign-off   -52.1      -110.0      +1.5      0         0        160,388 (die)
 R14    dmu_top    89fd7e4  sign-off   +1.5       0           -26.6     0         0        160,388 (die)
 R15    dmu_top    121a500  ECO        -16.0      n/a         +5.0      15        0        160,388 (die)
+R17    dmu_top    6c42a68  GDS        -120.6     -285.5      +6.0      0         593      160,388 (die)
 R18    dmu_slice  77a118c  gl. route  +5.9       0           +19.2     0         n/a      19,588 (die)
+R19    dmu_slice  2b238a8  sign-off   +18.2      0           +8.3      0         0        19,588 (die)
+R19    dmu_top    2b238a8  sign-off   -72.3      -111.8      +4.5      0         0        160,388 (die)
 =====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -41,7 +44,10 @@ against the sign-off command's mutant draw, before and after the bench was
 strengthened. R16 is also a bench run, in which the top bench catches one
 more mutant of that draw and proofs show three of its survivors
 equivalent. R18 compares the slice's scan order by clock net with the
-old snake through global route.
+old snake through global route. R17's figures are the flow's on its final
+database, whose first ECO round left 593 router violations. R19 is the
+first run of both levels from an empty build folder; its top's figures
+are the sign-off command's.
 
 The pictures slice_place.png and top_place.png show the placed databases of
 R02 and R03, slice_final.png the signed-off slice of R08 and top_final.png

@@ -16,24 +16,21 @@ implemented on ASAP7 with the project's own OpenROAD flow.
 
 The RTL of both levels is complete at full size, with PLANES = 4, and is
 frozen at commit 5642c03 (specification, section 11.1). Both benches pass on
-it. The slice is signed off: the sign-off command gives SIGNOFF PASS on the
-routed slice of run R08 in both modes, and on the same slice rebuilt from
-commit 68fbf7e.
+it. The slice is signed off: run R19 rebuilt it from an empty build folder
+at commit 2b238a8, with the scan chains stitched by clock net and the
+extraction at the kit's cut resistances, and the sign-off command gives
+SIGNOFF PASS on it (setup +18.2 ps at SS, hold +8.3 ps at FF), recorded in
+`runs/signoff.csv`.
 
-The top is routed to GDS with the slice as a block. Run R14 rebuilt it with
-a new power grid, wire values fitted on the routed top, and an ECO in two
-rounds. Its ECO stopped in detailed routing, and its route was signed off
-without it: IR drop (1.14% and 1.61% against 2%), clock slew (43.3 ps at TT
-against 60 ps), setup at SS (+1.5 ps), function, equivalence, crossings,
-power, LVS and routing pass. Hold (-26.6 ps at FF), the port skew of
-clk_pix and the slew of 18 pins, which the ECO was to repair, remain open,
-and drc passes on it. Run R15 rebuilt the top on new slice views
-that hold the slew and variation that the top sees at the slices' inputs,
-which read the boundary within 23 ps of flat timing where the old views
-read it 75 ps better; its ECO and sign-off had not ended when this table
-was written. The top is therefore not signed off, and the design as a whole
-is not signed off. The open items stand in `signoff/pending` with their
-figures. Runs are recorded in `runs/`.
+The top is routed to GDS with the slice as a block. In R19 it passes IR
+drop, clocks (port skew of clk_pix and clock slew), hold at every corner,
+LVS, routing, power, function, equivalence and crossings. Setup at SS
+misses on two slice crossings (-72.3 ps and -39.5 ps) and 12 pins exceed
+the 200 ps slew limit, all through repeaters that the ECO sized with no
+wire estimate for their new nets. The flow now keeps weak buffers out of
+the ECO's repair (commit 8cfd693). The top is therefore not signed off,
+and the design as a whole is not signed off. The open items stand in
+`signoff/pending` with their figures. Runs are recorded in `runs/`.
 
 ## Targets and results
 
