@@ -86,7 +86,10 @@ Sign-off of the top (SIGNOFF FAIL) passes IR drop, clocks (the port skew
 of clk_pix and clock slew at every corner, and only the pending row
 dmu_top:clocks, which no longer has a miss under it, fails the check),
 hold at every corner (+4.5 ps at SS, +7.5 ps at TT, +4.9 ps at FF), LVS,
-routing, power, bench, gate-level simulation, equivalence and crossings.
+routing, power, bench, mutants, gate-level simulation, equivalence,
+crossings and drc (328 sampled windows of 1,638, in 35 minutes). Its
+levels check failed because the slice's run in the same build folder had
+failed on record alone, before the slice's figures were recorded.
 Setup at SS fails on two endpoints only, both crossings through the
 second round's BUFx2 repeaters:
 
@@ -102,3 +105,16 @@ at wire19133/A), eleven of them on the second round's repeaters. Commit
 8cfd693 keeps repeaters weaker than BUFx6f out of the ECO's slew and setup
 repair. Placement estimates made beside the SPEF, the other way to give
 the new nets a wire, stop repair_design with EST-0104.
+
+Own checks of the top, on its final netlists: reset simulation of the RTL
+and of the netlist and the scan flush of 27 chains pass. check-rc-fit
+fails with wire capacitance +11.88% and 295 of the 1,000 worst paths over
+5% (worst 34.0%, pixel crossings), on the top's values fitted on R14,
+whose scan order and wire length this top no longer has. check-stage-margin
+fails: -9.6 ps after the tree with its 30 ps margin predicts -39.6 ps, and
+the flow's final report reads -77.1 ps, which includes shift paths from
+scan_en timed at the functional period; sign-off reads -72.3 ps. Flat
+timing across both netlists reads setup -61.5 ps (3 violators) and hold
+-10.2 ps (2) at SS, and hold -4.8 ps (8 violators) at FF in func mode, and
+passes in shift mode. The mutant proofs were still running when this was
+written.

@@ -32,6 +32,7 @@ R17    dmu_top    6c42a68  GDS        -120.6     -285.5      +6.0      0        
 R18    dmu_slice  77a118c  gl. route  +5.9       0           +19.2     0         n/a      19,588 (die)
 R19    dmu_slice  2b238a8  sign-off   +18.2      0           +8.3      0         0        19,588 (die)
 R19    dmu_top    2b238a8  sign-off   -72.3      -111.8      +4.5      0         0        160,388 (die)
+R20    dmu_top    8cfd693  sign-off   -26.1      -26.1       +4.2      0         0        160,388 (die)
 =====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -47,11 +48,12 @@ equivalent. R18 compares the slice's scan order by clock net with the
 old snake through global route. R17's figures are the flow's on its final
 database, whose first ECO round left 593 router violations. R19 is the
 first run of both levels from an empty build folder; its top's figures
-are the sign-off command's.
+are the sign-off command's. R20 repeats R19's second ECO round and was
+signed off without drc, bench, coverage and mutants.
 
 The pictures slice_place.png and top_place.png show the placed databases of
-R02 and R03, slice_final.png the signed-off slice of R08 and top_final.png
-the routed top of R13. Sign-off's
+R02 and R03, slice_final.png the signed-off slice of R19 and top_final.png
+the routed top of R20, both from the finishing stage's picture, scaled. Sign-off's
 timing, layout and deck groups on R06 pass but for electrical (4 SRAM data
 pins at 221 ps of slew against 200 ps), with 0.48% IR drop, 17.6 mW, and
 234 ps of clk_pix insertion at SS. They were made by flow/picture.tcl, for example::

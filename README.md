@@ -24,46 +24,48 @@ SIGNOFF PASS on it (setup +18.2 ps at SS, hold +8.3 ps at FF), recorded in
 
 The top is routed to GDS with the slice as a block. In R19 it passes IR
 drop, clocks (port skew of clk_pix and clock slew), hold at every corner,
-LVS, routing, power, function, equivalence and crossings. Setup at SS
-misses on two slice crossings (-72.3 ps and -39.5 ps) and 12 pins exceed
-the 200 ps slew limit, all through repeaters that the ECO sized with no
-wire estimate for their new nets. The flow now keeps weak buffers out of
-the ECO's repair (commit 8cfd693). The top is therefore not signed off,
-and the design as a whole is not signed off. The open items stand in
-`signoff/pending` with their figures. Runs are recorded in `runs/`.
+drc, LVS, routing, power, function, equivalence and crossings. Setup at SS
+missed on two slice crossings (-72.3 ps and -39.5 ps) and 12 pins exceeded
+the 200 ps slew limit, through repeaters that the ECO sized with no wire
+for their new nets. Run R20 repeated the second ECO round with weak buffers
+kept out of that repair (commit 8cfd693): one crossing still misses setup
+by 26.1 ps (pix_in_valid[5] into stripe 5) and two pins exceed the slew
+limit (worst 238.4 ps). The top is therefore not signed off, and the design
+as a whole is not signed off. The open items stand in `signoff/pending`
+with their figures. Runs are recorded in `runs/`.
 
 ## Targets and results
 
 The table lists each target beside the figure measured so far, with the run
-and commit it came from. Figures of the slice are the sign-off command's on
-run R08 unless stated. Power and IR drop rest on the stated SRAM figures and
+and commit it came from. Figures are the sign-off command's on run R19 unless
+stated. Power and IR drop rest on the stated SRAM figures and
 are estimates in that respect.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Pixel clock | 864 MHz (1.1574 ns) | slice signed off at 1.1574 ns | R08, a810be8 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +11.8 ps; top +1.5 ps on R14's route without its ECO, on the slice's old views; -16.0 ps estimated after R15's first ECO round, on the new views | R08, a810be8; R14, 89fd7e4; R15, 121a500 |
-| Hold at SS and FF, 8 ps | >= 0 | slice +0.6 ps at FF; top -23.8 ps at SS, -15.9 ps at TT, -26.6 ps at FF on R14's route without its ECO (met at every corner after R13's ECO) | R08, a810be8; R14, 89fd7e4; R13, 68fbf7e |
+| Pixel clock | 864 MHz (1.1574 ns) | slice signed off at 1.1574 ns | R19, 2b238a8 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +18.2 ps; top -26.1 ps on one crossing (pix_in_valid[5] into stripe 5), the only miss; -72.3 ps in R19 | R19, 2b238a8; R20, 8cfd693 |
+| Hold at SS and FF, 8 ps | >= 0 | slice +8.3 ps at FF; top +4.2 ps at SS, +7.5 ps at TT, +5.0 ps at FF | R19, 2b238a8; R20, 8cfd693 |
 | Throughput, top | >= 5.18 Gpixel/s | 5.184 Gpixel/s | top bench test=workload, b7090a9 |
-| Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | R08 bench, a810be8 |
+| Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | R19 bench, 2b238a8 |
 | Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R08 bench; top bench, b7090a9 |
-| SLVT share | <= 32% of cells | slice 14.97%, routed; top 7.1% placed | R08; R10, b978885 |
+| SLVT share | <= 32% of cells | slice 15.70% routed (check-slvt); top 7.3% after the tree | R19, 2b238a8 |
 | Slice utilization | 52% | 52% placed, 56.1% routed with the tree and hold buffers | R08 |
 | Slice aspect | about 1.6 | 1.600 | R08 |
 | Slice free M6 | a third of the tracks | 936 of 2,768 tracks (33.8%) in 24 bands | R02 |
-| Slice cells | 25,000 planned, 29,000 after sizing | 26,227 logic cells, 35,870 placed with buffers | R08 |
+| Slice cells | 25,000 planned, 29,000 after sizing | 26,227 logic cells, 33,945 placed with buffers | R19, 2b238a8 |
 | Design cells | about 164,000 | 171,218 logic cells at both levels (sign-off count) | R09, fc69919 |
 | Top cells of its own | 14,000 planned | 13,715 at synthesis, 13,856 logic and 29,759 placed cells routed | R03; R10, b978885 |
 | Top channels | <= 12 um | 12 um, spine 60.456 um, die 382.752 x 419.04 um | R10, b978885 |
-| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.64%; top 1.14% on VDD and 1.61% on VSS with the slices' 104.7 mW (2.50% and 2.25% on R13's grid) | R08; R14, 89fd7e4 |
-| Slice clock insertion | <= 200 ps at SS (plan) | 197.2 ps | R08, a810be8 |
-| Clock slew at TT | <= 60 ps | slice passes; top 43.3 ps, no pin over | R08; R14, 89fd7e4 |
-| Port register skew, clk_pix | <= 57.9 ps | slice passes; top 93.8 ps at SS (pix_out_vsync, pix_out_hsync) on R14's route without its ECO, which moves those registers | R08; R14, 89fd7e4 |
-| RC fit | within 5% of OpenRCX | slice: wire capacitance -0.64%, but 133 of the 1,000 worst paths over 5% (worst 19.6%); top, on its own fit from R13: wire capacitance -3.67%, 568 paths over 5% (-13.0% and 652 on the slice's values, R13) | R08; R14, 89fd7e4 |
-| Post-CTS correlation | within 25 ps | slice 2.9 ps against the flow's routed slack, 16.0 ps against sign-off's; top 13.9 ps against its routed slack, 33.2 ps against sign-off's | R08; R14, 89fd7e4 |
-| Flat timing across the hierarchy | no negative slack | setup -72.4 ps, hold -23.9 ps at SS, hold -58.9 ps at FF on R14's route without its ECO; stripe 0 out +93.4 ps, stripe 2 in -66.7 ps (DR-12) | R14, 89fd7e4 |
-| DRC and LVS | clean | slice drc and lvs pass; top drc (the command's 328 sampled windows of 1,638), lvs and routing pass on R14's route with the new grid | R08; R14, 89fd7e4 |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not signed off (slack, clocks, electrical and record open on R14's route without its ECO; drc passed in a run of its own) | R08, and 68fbf7e; R14, 89fd7e4 |
+| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.68%; top 1.60% worst rail with the slices' 103.7 mW | R19, 2b238a8 |
+| Slice clock insertion | <= 200 ps at SS (plan) | 196.1 ps | R19, 2b238a8 |
+| Clock slew at TT | <= 60 ps | slice passes; top 30.1 ps, no pin over at any corner | R19, 2b238a8 |
+| Port register skew, clk_pix | <= 57.9 ps | slice passes; top 48.6 ps, after the ECO moved four port registers | R19, 2b238a8 |
+| RC fit | within 5% of OpenRCX | slice: wire capacitance +1.87%, but 110 of the 1,000 worst paths over 5% (worst 20.4%, port and scan paths); top: wire capacitance +11.88%, 295 paths over 5% on its fit from R14, which predates the new scan order | R19, 2b238a8 |
+| Post-CTS correlation | within 25 ps | slice 17.7 ps (+30.5 ps after the tree with its 30 ps margin, +18.2 ps routed, which sign-off reads too); top 37.5 ps against the flow's final slack, 32.7 ps against sign-off's | R19, 2b238a8 |
+| Flat timing across the hierarchy | no negative slack | setup -61.5 ps (3 violators), hold -10.2 ps at SS, hold -4.8 ps at FF (8 violators) on R19; stripe 0 out +93.0 ps, stripe 2 in +19.8 ps (DR-12) | R19, 2b238a8 |
+| DRC and LVS | clean | slice drc (44 sampled windows) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R19, 2b238a8 |
+| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS; top not signed off (setup -26.1 ps on one endpoint and 2 slew pins open in R20; drc passed on R19) | R19, 2b238a8; R20, 8cfd693 |
 
 ## Test command
 
