@@ -116,5 +116,8 @@ the flow's final report reads -77.1 ps, which includes shift paths from
 scan_en timed at the functional period; sign-off reads -72.3 ps. Flat
 timing across both netlists reads setup -61.5 ps (3 violators) and hold
 -10.2 ps (2) at SS, and hold -4.8 ps (8 violators) at FF in func mode, and
-passes in shift mode. The mutant proofs were still running when this was
-written.
+passes in shift mode. The mutant proofs and the SLVT and floorplan checks
+pass, so six of the nine own checks of the top pass. make handoff built the
+views of both levels. ``make signoff`` ended with 2 of its 6 steps passed:
+the slice's sign-off (record, as above) and own checks (check-rc-fit), and
+the top's sign-off and own checks failed.
