@@ -108,10 +108,27 @@ if {[info exists ::env(BLOCK_VIEWS)]} {
   lappend feed_lines {*}[skew_block_clocks 10.0]
   read_constraints
 }
+
+# The ring's inputs are repaired against a tighter hold budget. Their
+# budgets count from the mean clk_ring arrival, which the top's sign-off
+# takes over the top's own registers. Flat timing across both levels'
+# netlists takes it over the slices' clk_ring registers too, which sit
+# earlier, and read the ring head's inputs 7.9 ps at SS and 3.4 ps at FF
+# below zero where sign-off read them met (run R26). Their minimum input
+# delay is taken 25 ps lower for the hold repair alone, and the constraints
+# are read again after it.
+set ring_hold_extra 25.0
+if {$level eq "dmu_top"} {
+  set_input_delay {*}[at_mean_arrival clk_ring] -min [expr {-$ring_hold_extra}] \
+    [get_ports {ring_in_valid ring_in_sop ring_in_data* ring_out_ready}]
+}
 set_dont_use $kit_dont_use
 unset_dont_use $kit_hold_buffers
 repair_timing -hold -hold_margin $eco_hold_margin
 set_dont_use $kit_dont_use
+if {$level eq "dmu_top"} {
+  read_constraints
+}
 set setup_repaired [sta::worst_slack -max -scene slow]
 set hold_repaired  [sta::worst_slack -min -scene fast]
 
