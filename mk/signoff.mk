@@ -6,9 +6,14 @@ SIGNOFF_OUT     ?= $(BUILD_ROOT)/signoff
 SIGNOFF_THREADS ?= 8
 HANDOFF_OUT     ?= $(BUILD_ROOT)/handoff
 
-# The slice first, since the top's check of levels reads its run
-SIGNOFF_STEPS := signoff-dmu_slice own-dmu_slice handoff-dmu_slice \
-                 signoff-dmu_top own-dmu_top handoff-dmu_top
+# The slice first, since the top's flow reads its views and the top's check
+# of levels reads its run. Once the slice's views are written, its sign-off,
+# own checks and hand-off run beside the top's flow, which takes hours
+# longer, with SLICE_SIGNOFF_THREADS threads so that the two lanes together
+# keep within the machine.
+SLICE_STEPS := signoff-dmu_slice own-dmu_slice handoff-dmu_slice
+TOP_STEPS   := signoff-dmu_top own-dmu_top handoff-dmu_top
+SLICE_SIGNOFF_THREADS ?= $(SIGNOFF_THREADS)
 
 # Own checks by level, each run alone
 OWN_CHECKS_dmu_slice := check-reset check-reset-netlist check-scan check-slvt check-floorplan \
@@ -19,21 +24,31 @@ OWN_SETTINGS         := NETLIST=final CHECK_DB=$(BUILD_ROOT)/$$level/7_final.odb
 
 .PHONY: signoff handoff check-floorplan
 
-# Every step runs, and the target fails at the end if any step failed
+# Every step runs, and the target fails at the end if any step failed. The
+# top's flow writes its output to top_flow.log in the sign-off folder.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT); rm -f $(SIGNOFF_OUT)/failed.txt; \
-	passed=0; failed=0; \
-	for step in $(SIGNOFF_STEPS); do \
+	failed() { echo "signoff: $$1 failed" | tee -a $(SIGNOFF_OUT)/failed.txt; }; \
+	echo "signoff: slice flow and views"; \
+	{ $(MAKE) --no-print-directory finish LEVEL=dmu_slice && \
+	  $(MAKE) --no-print-directory views LEVEL=dmu_top SLICE_AS_BUILT=1; } || failed "slice flow and views"; \
+	echo "signoff: top flow, beside the slice's steps (top_flow.log)"; \
+	$(MAKE) --no-print-directory finish LEVEL=dmu_top SLICE_AS_BUILT=1 > $(SIGNOFF_OUT)/top_flow.log 2>&1 & \
+	top=$$!; \
+	for step in $(SLICE_STEPS); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); \
-	  else \
-	    failed=$$((failed + 1)); \
-	    echo "signoff: $$step failed" | tee -a $(SIGNOFF_OUT)/failed.txt; \
-	  fi; \
+	  $(MAKE) --no-print-directory $$step SIGNOFF_THREADS=$(SLICE_SIGNOFF_THREADS) || failed $$step; \
 	done; \
-	echo "$$passed passed, $$failed failed" | tee $(SIGNOFF_OUT)/summary.txt; \
-	test $$failed -eq 0
+	status=0; wait $$top || status=$$?; \
+	tail -n 5 $(SIGNOFF_OUT)/top_flow.log; \
+	test $$status -eq 0 || failed "top flow"; \
+	for step in $(TOP_STEPS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed $$step; \
+	done; \
+	count=$$(cat $(SIGNOFF_OUT)/failed.txt 2>/dev/null | wc -l); \
+	echo "$$count failed" | tee $(SIGNOFF_OUT)/summary.txt; \
+	test $$count -eq 0
 
 # ============================================================================
 # Sign-off command
