@@ -70,13 +70,15 @@ endif
 
 # A stage reruns when the content of its inputs changes. Each stamp holds a
 # hash of those inputs and of the settings above, and is rewritten only when
-# that hash changes, so its date moves only with the content.
+# that hash changes, so its date moves only with the content. The new hash
+# is written to a file of the shell's own, since make signoff runs two makes
+# side by side that both judge the kit's stamp.
 SETTINGS = $(LEVEL) $(SDC) $(CLOCK_PERIOD) $(RTL_FILES) $(BLOCK_VIEWS)
 
 define stamp
 	@mkdir -p $(@D) $(REPORTS) $(LOGS)
-	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@{ echo "$(1)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.$$$$.new; \
+	if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
 # Wall time and peak memory of each step
