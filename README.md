@@ -98,7 +98,8 @@ slices' clock pins to it, and pads a slice's pin once more where its inputs
 still miss setup and its outputs allow. The top
 brings the slice up to date first unless `SLICE_AS_BUILT=1`. `make signoff`
 rebuilds both levels to GDS and runs the sign-off command and the own checks
-on each (`make check-reset`, `check-reset-netlist`, `check-scan`,
+on each, the slice's beside the top's flow once the slice's views exist
+(`SLICE_SIGNOFF_THREADS` sets that lane's threads) (`make check-reset`, `check-reset-netlist`, `check-scan`,
 `check-slvt`, `check-floorplan`, `check-rc-fit`, `check-stage-margin` and,
 at the top, `check-flat-timing`). It takes hours and runs outside CI. `make
 handoff LEVEL=...` gathers a level's GDS, LEF, Liberty by corner, netlist,
