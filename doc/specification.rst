@@ -647,7 +647,11 @@ free of wire (in run R20 the repair read +5.9 ps on a crossing that its new
 repeaters had made 25 ps slower, -26.1 ps in sign-off). Hold is repaired
 with 10 ps in hand, since flat timing across both levels' netlists read the
 top's own inputs up to 10 ps worse than sign-off on the slice views. The
-slice's ECO stage is one round of the same repair, and leaves its clocks as
+ring's inputs are repaired against a minimum input delay 25 ps below the
+constraints': their budgets count from the mean clk_ring arrival, which
+flat timing takes over the slices' registers too, and which lay early
+enough there to read the ring head's inputs 7.9 ps below zero at SS where
+sign-off read them met (runs R26 and R28). The slice's ECO stage is one round of the same repair, and leaves its clocks as
 built.
 
 9 Clocking
