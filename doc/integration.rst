@@ -139,30 +139,29 @@ estimate of the clock wires, and the ECO pads each slice's clock pin again
 with BUFx2 cells on the extracted parasitics. The target is the top
 registers' mean less the slice's insertion from its slow view.
 
-In the signed-off top of run R26 the top's registers' mean at SS was
-549.6 ps, so the target was 373.4 ps with a slice insertion of 176.2 ps
-from the slice's slow view. The arrivals at the slices' clock pins are
-listed below: as routed (R19), after the ECO's pads in the first two rounds,
-and at the end of the fourth round, with the ECO pads that each pin gained.
+In the signed-off top of run R27 the top's registers' mean at SS was
+547.3 ps on the routed database, so the target was 371.2 ps with a slice
+insertion of 176.1 ps from the slice's slow view. The arrivals at the
+slices' clock pins are listed below: as routed, after the first ECO round's
+pads, and on the first round's extracted parasitics, against which the
+second round's target was 369.5 ps, with the ECO pads that each pin gained.
 
 ===========  ==========  ============  ===========  ===========
 Slice pin    Routed      After pads    Final        ECO pads
 ===========  ==========  ============  ===========  ===========
-u_slice0     340.7 ps    372.6 ps      378.1 ps     2
-u_slice1     365.3 ps    380.3 ps      383.5 ps     1
-u_slice2     359.6 ps    374.2 ps      377.5 ps     1
-u_slice3     357.9 ps    372.5 ps      378.4 ps     1
-u_slice4     363.7 ps    378.3 ps      383.1 ps     1
-u_slice5     359.9 ps    374.5 ps      395.4 ps     2
+u_slice0     338.5 ps    370.3 ps      371.7 ps     2
+u_slice1     367.3 ps    367.3 ps      365.6 ps     0
+u_slice2     339.1 ps    371.0 ps      372.5 ps     2
+u_slice3     356.2 ps    370.8 ps      371.9 ps     1
+u_slice4     367.0 ps    367.0 ps      365.0 ps     0
+u_slice5     357.5 ps    372.0 ps      373.2 ps     1
 ===========  ==========  ============  ===========  ===========
 
-Five pins lie within one pad of the target. Stripe 5's pin took one more
-pad in the fourth round, because the crossing of pix_in_valid[5] into it
-missed setup by 6.1 ps after sizing while its outputs had 46.9 ps to spare,
-so it lies 22 ps after the target (CONON-DMU Specification, section 9.2).
-The relation is set and measured at SS only, and its value at TT and FF is
-not recorded. No early arrival is planned for clk_ring, whose slice pins
-are balanced by the slice's views.
+Every pin lies within 5 ps of the target, well inside one pad. No pin
+needed the pad that the ECO adds for setup (CONON-DMU Specification,
+section 9.2). The relation is set and measured at SS only, and its value
+at TT and FF is not recorded. No early arrival is planned for clk_ring,
+whose slice pins are balanced by the slice's views.
 
 4 Port budgets
 ==============
@@ -208,8 +207,8 @@ The budgets assume the following outside the block:
 
 - The chip's registers that launch into an input, or capture an output, are
   clocked at the same time as the mean arrival at the top's registers. For
-  clk_pix that arrival was 549.6 ps after the port at SS in the signed-off
-  top of run R26 (section 3.2).
+  clk_pix that arrival was 545.3 ps after the port at SS in the sign-off
+  of run R27's top (section 3.2).
 - The chip's logic and wires take at most the budget of each port, and at
   least 0 ps, counted from that arrival.
 - Every input is driven by BUFx4_ASAP7_75t_L, and every output drives 5 fF.

@@ -11,34 +11,37 @@ clock tree, clocks are ideal. Hold, overflow and DRC are not measured before
 the stages that produce them. Area is the placed design area (cells and
 macros).
 
-=====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
-Run    Level      Commit   Stage      WNS (ps)   TNS (ps)    Hold      Overflow  DRC      Area (um2)
-=====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
-R01    dmu_slice  c105177  placement  +46.6      0           not run   not run   n/a      10,329
-R02    dmu_slice  b7090a9  placement  +49.8      0           not run   not run   n/a      9,844
-R03    dmu_top    b7090a9  placement  -973.0     -220,877.9  not run   not run   n/a      121,946
-R05    dmu_slice  13b58cd  GDS        +16.2      0           +4.3      0         1        19,588 (die)
-R06    dmu_slice  72b8044  GDS        +8.3       0           +0.6      0         0        19,588 (die)
-R07    dmu_top    a810be8  gl. route  +29.9 cts  0           +0.6 cts  373,151   n/a      148,814 (die)
-R08    dmu_slice  a810be8  sign-off   +11.8      0           +0.6      0         0        19,588 (die)
-R09    dmu_top    fc69919  GDS        -250.8     -6,502.0    -169.4    118,090   184,426  160,388 (die)
-R10    dmu_top    b978885  GDS        -58.5      -406.0      -61.2     0         0        160,388 (die)
-R11    dmu_top    b978885  ECO        -34.0      -88.6       +3.9      0         0        160,388 (die)
-R12    dmu_top    3e7db33* ECO        -10.0      -21.2       -0.8      0         0        160,388 (die)
-R13    dmu_top    68fbf7e  sign-off   -52.1      -110.0      +1.5      0         0        160,388 (die)
-R14    dmu_top    89fd7e4  sign-off   +1.5       0           -26.6     0         0        160,388 (die)
-R15    dmu_top    121a500  ECO        -16.0      n/a         +5.0      15        0        160,388 (die)
-R17    dmu_top    6c42a68  GDS        -120.6     -285.5      +6.0      0         593      160,388 (die)
-R18    dmu_slice  77a118c  gl. route  +5.9       0           +19.2     0         n/a      19,588 (die)
-R19    dmu_slice  2b238a8  sign-off   +18.2      0           +8.3      0         0        19,588 (die)
-R19    dmu_top    2b238a8  sign-off   -72.3      -111.8      +4.5      0         0        160,388 (die)
-R20    dmu_top    8cfd693  sign-off   -26.1      -26.1       +4.2      0         0        160,388 (die)
-R21    dmu_slice  1822ee6  sign-off   -18.2      -19.1       +11.1     0         0        19,588 (die)
-R22    dmu_top    398fdb8  sign-off   -6.1       -6.1        +6.4      0         0        160,388 (die)
-R23    dmu_slice  3fa1c4f  sign-off   +10.3      0           +11.1     0         0        19,588 (die)
-R24    dmu_slice  3fa1c4f  sign-off   +10.3      0           +11.1     0         0        19,588 (die)
-R26    dmu_top    a58b78f  sign-off   +10.2      0           +8.9      0         0        160,388 (die)
-=====  =========  =======  =========  =========  ==========  ========  ========  =======  ==============
+=====  =========  ========  =========  =========  ==========  ========  ========  =======  ==============
+Run    Level      Commit    Stage      WNS (ps)   TNS (ps)    Hold      Overflow  DRC      Area (um2)
+=====  =========  ========  =========  =========  ==========  ========  ========  =======  ==============
+R01    dmu_slice  c105177   placement  +46.6      0           not run   not run   n/a      10,329
+R02    dmu_slice  b7090a9   placement  +49.8      0           not run   not run   n/a      9,844
+R03    dmu_top    b7090a9   placement  -973.0     -220,877.9  not run   not run   n/a      121,946
+R05    dmu_slice  13b58cd   GDS        +16.2      0           +4.3      0         1        19,588 (die)
+R06    dmu_slice  72b8044   GDS        +8.3       0           +0.6      0         0        19,588 (die)
+R07    dmu_top    a810be8   gl. route  +29.9 cts  0           +0.6 cts  373,151   n/a      148,814 (die)
+R08    dmu_slice  a810be8   sign-off   +11.8      0           +0.6      0         0        19,588 (die)
+R09    dmu_top    fc69919   GDS        -250.8     -6,502.0    -169.4    118,090   184,426  160,388 (die)
+R10    dmu_top    b978885   GDS        -58.5      -406.0      -61.2     0         0        160,388 (die)
+R11    dmu_top    b978885   ECO        -34.0      -88.6       +3.9      0         0        160,388 (die)
+R12    dmu_top    3e7db33*  ECO        -10.0      -21.2       -0.8      0         0        160,388 (die)
+R13    dmu_top    68fbf7e   sign-off   -52.1      -110.0      +1.5      0         0        160,388 (die)
+R14    dmu_top    89fd7e4   sign-off   +1.5       0           -26.6     0         0        160,388 (die)
+R15    dmu_top    121a500   ECO        -16.0      n/a         +5.0      15        0        160,388 (die)
+R17    dmu_top    6c42a68   GDS        -120.6     -285.5      +6.0      0         593      160,388 (die)
+R18    dmu_slice  77a118c   gl. route  +5.9       0           +19.2     0         n/a      19,588 (die)
+R19    dmu_slice  2b238a8   sign-off   +18.2      0           +8.3      0         0        19,588 (die)
+R19    dmu_top    2b238a8   sign-off   -72.3      -111.8      +4.5      0         0        160,388 (die)
+R20    dmu_top    8cfd693   sign-off   -26.1      -26.1       +4.2      0         0        160,388 (die)
+R21    dmu_slice  1822ee6   sign-off   -18.2      -19.1       +11.1     0         0        19,588 (die)
+R22    dmu_top    398fdb8   sign-off   -6.1       -6.1        +6.4      0         0        160,388 (die)
+R23    dmu_slice  3fa1c4f   sign-off   +10.3      0           +11.1     0         0        19,588 (die)
+R24    dmu_slice  3fa1c4f   sign-off   +10.3      0           +11.1     0         0        19,588 (die)
+R26    dmu_top    a58b78f   sign-off   +10.2      0           +8.9      0         0        160,388 (die)
+R27    dmu_slice  c91eb12   sign-off   +10.3      0           +11.1     0         0        19,588 (die)
+R27    dmu_top    c91eb12   sign-off   +22.7      0           +10.1     0         0        160,388 (die)
+R28    dmu_top    bb551bf   GDS        +10.4      0           +10.2     0         0        160,388 (die)
+=====  =========  ========  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
 record lists and the next commit holds. At the top, the DRC column counts the detailed router's violations; the
@@ -61,11 +64,15 @@ on their timing, electrical and clock checks only. R24 is a clean run of
 commit 3fa1c4f whose slice gives SIGNOFF PASS; its top reads +24.1 ps in
 the flow, and its sign-off was not finished in that session. R25 repeated R22's round by sizing alone and was stopped
 when it sized nothing. R26 is R19's top after four ECO rounds at four
-commits, and gives SIGNOFF PASS, recorded in signoff.csv with R19's slice.
+commits, and gives SIGNOFF PASS. R27 is the release run, one clean make
+signoff of both levels at commit c91eb12, signed off at both levels and
+recorded in signoff.csv. R28 adds a fifth ECO round to R26's top to try the
+ring inputs' hold budget; its figures are the flow's, and its sign-off
+(run by hand at six threads) also gave SIGNOFF PASS.
 
 The pictures slice_place.png and top_place.png show the placed databases of
-R02 and R03, slice_final.png the signed-off slice of R19 and top_final.png
-(top_small.png at half size) the signed-off top of R26, both from the finishing stage's picture, scaled. Sign-off's
+R02 and R03, slice_final.p ng the signed-off slice of R27 and top_final.png
+(top_small.png at half size) the signed-off top of R27, both from the finishing stage's picture, scaled. Sign-off's
 timing, layout and deck groups on R06 pass but for electrical (4 SRAM data
 pins at 221 ps of slew against 200 ps), with 0.48% IR drop, 17.6 mW, and
 234 ps of clk_pix insertion at SS. They were made by flow/picture.tcl, for example::

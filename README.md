@@ -10,35 +10,34 @@ AXI4 read master and distributes it to the slices, paces them with the panel
 timing generator, and heads the configuration ring. The design is
 implemented on ASAP7 with the project's own OpenROAD flow.
 
-![Routed top: six slices about the spine (run R26)](runs/top_small.png)
+![Routed top: six slices about the spine (run R27)](runs/top_small.png)
 
 ## Status
 
-Both levels give SIGNOFF PASS from the `signoff` command, recorded in
-`runs/signoff.csv`: the slice of run R19 (commit 2b238a8, setup +18.2 ps at
-SS, hold +8.3 ps at FF) and the top of run R26 (commit a58b78f, setup
-+10.2 ps at SS, hold +8.9 ps at SS), which is built on that slice. The RTL
-of both levels is complete at full size, with PLANES = 4, and frozen at
-commit 5642c03.
+Both levels give SIGNOFF PASS from one clean `make signoff` (run R27,
+commit c91eb12), recorded in `runs/signoff.csv`: the slice with setup
++10.3 ps at SS and hold +11.1 ps at FF, and the top, built on that slice,
+with setup +22.7 ps at SS and hold +10.1 ps at FF. The RTL of both levels is
+complete at full size, with PLANES = 4, and frozen at commit 5642c03.
+Release 1.0 rests on R27 (see below).
 
 What is not closed:
 
-- The top's database is not from one clean `make signoff`. R26 is R19's
-  routed top after four ECO rounds run at four commits, where the make flow
-  runs two. The clean run of the present scripts (R24, commit 3fa1c4f)
-  signed off its slice (setup +10.3 ps, hold +11.1 ps). Its finished top
-  reads +24.1 ps of setup and +9.6 ps of hold in the flow, and sign-off's
-  slack and electrical checks found no miss on it, but its whole sign-off
-  had not finished when this was written.
-- Own checks that fail: flat timing (hold on the ring head's clk_ring
-  inputs, -7.9 ps at SS and -3.4 ps at FF on R26, where flat timing takes
-  their budgets from a mean that includes the slices' registers), and the
-  RC fit at both levels (117 and 303 of the 1,000 worst paths over 5%).
-  The stage margin passes at both levels, but the top's 10 ps tree margin
-  has not been measured on a run of its own. These stand in
-  `signoff/pending` with their figures and causes.
-
-Runs are recorded in `runs/`, and the issue's release 1.0 is not marked.
+- The RC fit fails at both levels: the slice's wire values give total wire
+  capacitance within 2.06% of OpenRCX, but 117 of the 1,000 worst paths
+  differ by more than 5%, and the top's give +12.33% and 303 paths over
+  (R26). Three fits of the slice and four of the top have not met it. The
+  estimate runs long on paths whose delay is mostly wire (ports, scan hops
+  and the pixel crossings), where the global routes differ from the
+  detailed ones. It stands in `signoff/pending`, and `make signoff` ends
+  with the RC fit as its failed step at each level.
+- Flat timing across both levels' netlists passes in func at SS and FF
+  and in shift at SS, but misses hold in shift at FF by 1.2 ps on one AXI
+  data input (axi_rdata[29]), which the top's sign-off reads at +10.1 ps or
+  more. In shift, flat timing takes clk_axi's budget from a mean 33 ps
+  earlier than sign-off's. The ring inputs' miss of R26 is closed by a
+  tighter hold budget in the ECO (R28, and R27). It stands in
+  `signoff/pending`.
 
 ## Targets and results
 
@@ -49,31 +48,31 @@ that respect.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Pixel clock | 864 MHz (1.1574 ns) | both levels signed off at 1.1574 ns | slice R19, 2b238a8; top R26, a58b78f |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +18.2 ps; top +10.2 ps (+149.6 ps TT, +222.2 ps FF) | R19, 2b238a8; R26, a58b78f |
-| Hold at SS and FF, 8 ps | >= 0 | slice +8.3 ps at FF; top +8.9 ps at SS, +11.7 ps at TT, +10.2 ps at FF | R19, 2b238a8; R26, a58b78f |
-| Slew and capacitance | within Liberty and 200 ps | no pin over at either level | R19, 2b238a8; R26, a58b78f |
-| Throughput, top | >= 5.18 Gpixel/s | 5.184 Gpixel/s | top bench in R26's sign-off, a58b78f |
-| Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | R19 bench, 2b238a8 |
-| Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R19; R26 |
-| SLVT share | <= 32% of cells | slice 15.70% routed; top 6.08% routed (check-slvt) | R19, 2b238a8; R26, a58b78f |
+| Pixel clock | 864 MHz (1.1574 ns) | both levels signed off at 1.1574 ns | R27, c91eb12 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +10.3 ps (+141.0 ps TT, +199.1 ps FF); top +22.7 ps (+151.0 ps TT, +228.3 ps FF) | R27, c91eb12 |
+| Hold at SS and FF, 8 ps | >= 0 | slice +36.1 ps SS, +21.4 ps TT, +11.1 ps FF; top +18.2 ps SS, +17.8 ps TT, +10.1 ps FF | R27, c91eb12 |
+| Slew and capacitance | within Liberty and 200 ps | no pin over at either level; worst slew 155.2 ps (slice) and 172.3 ps (top) at SS | R27, c91eb12 |
+| Throughput, top | >= 5.18 Gpixel/s | 5.184 Gpixel/s | top bench in R27's sign-off, c91eb12 |
+| Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | slice bench in R27's sign-off, c91eb12 |
+| Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R27, c91eb12 |
+| SLVT share | <= 32% of cells | slice 15.80% routed; top 5.79% routed (check-slvt) | R27, c91eb12 |
 | Slice utilization | 52% | 52% placed, 56.1% routed with the tree and hold buffers | R08 |
 | Slice aspect | about 1.6 | 1.600 | R08 |
 | Slice free M6 | a third of the tracks | 936 of 2,768 tracks (33.8%) in 24 bands | R02 |
 | Slice cells | 25,000 planned, 29,000 after sizing | 26,227 logic cells, 33,945 placed with buffers | R19, 2b238a8 |
 | Design cells | about 164,000 | 171,218 logic cells at both levels (sign-off count) | R09, fc69919 |
-| Top cells of its own | 14,000 planned | 13,856 logic and 28,117 placed cells | R26, a58b78f |
+| Top cells of its own | 14,000 planned | 13,856 logic cells | R26, a58b78f |
 | Top channels | <= 12 um | 12 um, spine 60.456 um, die 382.752 x 419.04 um | R10, b978885 |
-| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.68%; top 1.60% worst rail with the slices' 103.7 mW | R19, 2b238a8; R26, a58b78f |
-| Power | estimate | slice 17.3 mW; top with six slices 108.2 mW | R19; R26 |
-| Slice clock insertion | <= 200 ps at SS (plan) | 196.1 ps | R19, 2b238a8 |
-| Clock slew at TT | <= 60 ps | slice passes; top 30.1 ps, no pin over at any corner | R19; R26 |
-| Port register skew, clk_pix | <= 57.9 ps | slice passes; top 48.3 ps | R19; R26 |
-| RC fit | within 5% of OpenRCX | slice: wire capacitance +2.06%, 117 of the 1,000 worst paths over 5% (port and scan paths); top: wire capacitance +12.33%, 303 paths over 5% (pixel crossings), on its fit from R14 | R24, 3fa1c4f; R26 |
-| Post-CTS correlation | within 25 ps | slice 16.7 ps against routed slack ahead of its ECO; top 15.9 ps on R19's route, whose tree stage ran at the former 30 ps margin | R24, 3fa1c4f; R26 |
-| Flat timing across the hierarchy | no negative slack | setup +12.6 ps at SS; hold -7.9 ps at SS (3) and -3.4 ps at FF (7) on ring head inputs; shift passes; stripe 2 in +52.2 ps, stripe 0 out +135.9 ps (DR-12) | R26, a58b78f |
-| DRC and LVS | clean | slice drc (44 sampled windows) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R19, 2b238a8; R26, a58b78f |
-| Sign-off | SIGNOFF PASS at both levels | slice SIGNOFF PASS (also R24 from a clean run); top SIGNOFF PASS | R19; R24, 3fa1c4f; R26, a58b78f |
+| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.50%; top 1.60% worst rail with the slices' 104.0 mW | R27, c91eb12 |
+| Power | estimate | slice 17.33 mW; top with six slices 108.5 mW | R27, c91eb12 |
+| Slice clock insertion | <= 200 ps at SS (plan) | 196.1 ps | R27, c91eb12 |
+| Clock slew at TT | <= 60 ps | slice 38.2 ps; top 37.8 ps, no pin over at any corner | R27, c91eb12 |
+| Port register skew, clk_pix | <= 57.9 ps | slice 14.5 ps; top 24.0 ps | R27, c91eb12 |
+| RC fit | within 5% of OpenRCX | slice: wire capacitance +2.06%, 117 of the 1,000 worst paths over 5% (port and scan paths); top: wire capacitance +12.76%, 296 paths over 5% (pixel crossings), on its fit from R14 | R27, c91eb12 |
+| Post-CTS correlation | within 25 ps | slice 16.7 ps and top 7.0 ps against routed, extracted slack ahead of the ECO; both pass | R27, c91eb12 |
+| Flat timing across the hierarchy | no negative slack | func: setup +10.3 ps at SS, hold +18.2 ps at SS and +9.3 ps at FF; shift: hold +18.4 ps at SS and -1.2 ps at FF (one AXI input); stripe 2 in +68.2 ps, stripe 0 out +139.8 ps (DR-12) | R27, c91eb12 |
+| DRC and LVS | clean | slice drc (44 sampled windows of 216) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R27, c91eb12 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels from one clean `make signoff`, and with --release | R27, c91eb12 |
 
 ## Test command
 
