@@ -95,8 +95,7 @@ Both levels gave SIGNOFF PASS inside the make (the slice's without the
 lock, which the checkout could not see then, and the top's with it), and
 again with --record, from which runs/signoff.csv comes. The sign-off
 command also ran on each level with --release from the repository's folder
-at commit dc9c2ce, on R27's build; the slice gave SIGNOFF PASS there, and
-the top's result is given in the README.
+at commit dc9c2ce, on R27's build, and gave SIGNOFF PASS at both levels.
 
 The own checks ran inside the make. At the slice, reset simulation of the
 RTL and the netlist, the scan flush of 4 chains, SLVT (15.80%), the
@@ -130,6 +129,7 @@ unclocked in the flat shift session, which moves its mean, but this was
 not investigated further. An AXI input hold budget in the ECO, as for the
 ring, would cover it and has not been run.
 
-`make signoff` ends with three failed steps: the own checks of each level
-(the RC fit at both, flat timing at the top) and the top's hand-off step
-if it fails, as recorded in the sign-off folder's failed.txt.
+`make signoff` ended with two failed steps, the own checks of each level
+(the RC fit at both, flat timing at the top), as its failed.txt records.
+Every sign-off and hand-off step passed, and the hand-off views of both
+levels were written.

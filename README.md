@@ -39,6 +39,24 @@ What is not closed:
   tighter hold budget in the ECO (R28, and R27). It stands in
   `signoff/pending`.
 
+## Release 1.0
+
+Release 1.0 is the design of commit c91eb12 as built by run R27, one
+`make signoff` from an empty build folder. Both levels gave SIGNOFF PASS
+in it and again with `--record`, and `signoff run --release` passed on the
+slice and on the top, on R27's build at commit dc9c2ce. The open items above stand with the
+release. `make signoff` also builds the hand-off views of both levels under
+`build/handoff/LEVEL` (`make handoff LEVEL=...` alone):
+
+| View | Files |
+|---|---|
+| Layout | LEVEL.gds |
+| Abstract | LEVEL.lef |
+| Timing | LEVEL_slow.lib, LEVEL_typical.lib, LEVEL_fast.lib, one corner a session, with the mean clock arrival by corner in LEVEL_CORNER.clocks |
+| Netlist | LEVEL.v |
+| Parasitics | LEVEL.spef, which serves the three corners, since the kit's extraction rules hold one process corner |
+| Constraints | LEVEL_func.sdc, LEVEL_shift.sdc and LEVEL_common.sdc |
+
 ## Targets and results
 
 The table lists each target beside the figure measured, with the run and
