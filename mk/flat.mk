@@ -32,6 +32,7 @@ FLAT_TOP_SPEF             ?= $(FLAT_TOP_SPEF_$(FLAT_SOURCE))
 check-flat-timing:
 	test -f $(KIT)/kit.tcl
 	mkdir -p $(FLAT_OUT) $(FLAT_REPORTS)
+	python3 tests/flat_timing/clock_gates.py $(KIT)/kit.tcl $(FLAT_OUT)/liberty
 ifeq ($(FLAT_SOURCE),database)
 	test -f $(FLAT_TOP_DB)
 	printf '%s\n' "source $(KIT)/kit.tcl" "read_db $(FLAT_TOP_DB)" \
@@ -40,7 +41,7 @@ ifeq ($(FLAT_SOURCE),database)
 endif
 	pids=""; \
 	for session in $(FLAT_SESSIONS); do \
-	  CORNER=$${session%-*} MODE=$${session#*-} \
+	  CORNER=$${session%-*} MODE=$${session#*-} FLAT_LIBS=$(FLAT_OUT)/liberty/libs.tcl \
 	  TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  SLICE_NETLIST=$(SLICE)/final.v SLICE_SPEF=$(SLICE)/final.spef REPORTS=$(FLAT_REPORTS) \
 	  /usr/bin/time -o $(FLAT_OUT)/$$session.time -f "$$session %e s %M kB" \

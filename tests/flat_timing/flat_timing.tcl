@@ -27,11 +27,11 @@ set top_spef      [setting TOP_SPEF]
 set slice_netlist [setting SLICE_NETLIST]
 set slice_spef    [setting SLICE_SPEF]
 set reports       [setting REPORTS]
-set kit           [setting KIT]/kit.tcl
+set libs_tcl      [setting FLAT_LIBS]
 set sdc           constraints/dmu_top_$mode.sdc
 set copies        {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5}
 
-set inputs [list $kit $top_netlist $slice_netlist $slice_spef $sdc]
+set inputs [list $libs_tcl $top_netlist $slice_netlist $slice_spef $sdc]
 if {$top_spef ne "none"} {
   lappend inputs $top_spef
 }
@@ -43,11 +43,13 @@ foreach path $inputs {
 # Libraries
 # ============================================================================
 
-source $kit
+# The kit's libraries by corner, with its flip-flop libraries replaced by
+# copies whose clock gates pass the clock in shift (clock_gates.py)
+source $libs_tcl
 
 switch $corner {
-  SS      { set libraries $kit_libs_slow }
-  FF      { set libraries $kit_libs_fast }
+  SS      { set libraries $flat_libs_slow }
+  FF      { set libraries $flat_libs_fast }
   default { error "flat_timing: CORNER is SS or FF, not $corner" }
 }
 foreach library $libraries {
@@ -212,9 +214,8 @@ foreach copy $copies {
 
 # The SDC's reference is the mean over every register, the slices' too. The
 # top's own sign-off counts its own registers only, so the DR-12 paths are
-# also given against that mean. OpenSTA passes no edge through a clock gate
-# whose test enable is held at 1, so in shift the registers behind gates go
-# unclocked and the top's mean is not taken.
+# also given against that mean. Should a register still go unclocked, the
+# top's mean is not taken.
 set reference_mean [mean_clock_arrival clk_pix]
 set offset         [expr {$reference_mean - $register_mean(dmu_top)}]
 set own_mean       [expr {$unclocked(dmu_top) == 0}]
@@ -386,6 +387,11 @@ foreach side $sides {
 # ============================================================================
 
 set faults $annotation_faults
+foreach group $groups {
+  if {$unclocked($group) > 0} {
+    lappend faults "$group has $unclocked($group) registers without a clk_pix arrival, whose paths go untimed"
+  }
+}
 foreach side $sides {
   if {$wns($side) < 0.0} {
     lappend faults "$check_name($side) WNS [format %.1f $wns($side)] ps"
