@@ -80,19 +80,40 @@ LEVEL.spef                    handoff                parasitics of the level's n
 LEVEL_func.sdc,               handoff (copied)       constraints by mode
 LEVEL_shift.sdc,
 LEVEL_common.sdc
+LEVEL_MODE_CORNER.sdc, for    handoff (written)      constraints of one mode as read on the
+func and shift at slow,                              finished level at one corner, each port
+typical and fast                                     budget naming its reference register's
+                                                     clock pin; they source nothing
 ============================  =====================  ========================================
 
 The slice's abstract blocks M1 to M5 whole but for a notch at each pin
 along its edges, and blocks M6 outside its free bands and its supply
 straps. The top's abstract blocks every layer on which the top has metal,
 M1 to M9, over the whole die, and leaves its signal pins and its M9 supply
-straps open. The .clocks files are written beside the views but are not
-copied to build/handoff, so the insertion delays of section 3 must be taken
-from the level's build directory.
+straps open. The .clocks files are written beside the views and copied to
+build/handoff with them.
 
-The slice's views were written from the database of run R08. No run record
-yet covers ``make handoff`` of the top, and the top's own views have not
-been written yet.
+The constraints of each mode and corner are written by flow/handoff_sdc.tcl
+in a session that loads that corner alone, as sign-off does, and reads the
+level's own constraints on its final database and parasitics. Each file is
+then read back in a session of its own, which must give the same worst
+slack of each clock and the same worst path at every endpoint of an input
+port and at every output port, within 0.01 ps; the hand-off fails
+otherwise. The sessions read the kit's flip-flop libraries with the arc of
+an open clock gate unconditioned (flow/clock_gates.py), since with the
+kit's own libraries OpenSTA passes no edge through a gate whose test enable
+is held at 1, and shift would take its means from the free registers
+alone. A slice file of func at slow whose clk_pix budgets were moved to
+another register's clock pin was seen to fail that reading: 390 of its
+lines differed, the first an input path at 550.5 ps of setup slack where
+the level's own constraints gave 538.8 ps.
+
+Both levels' views and hand-off files were written by run R27 (``make
+signoff`` at commit c91eb12). The per-corner constraint files were first
+written on R27's build, outside a make signoff run: at the top they read
+setup +22.7, +151.0 and +228.3 ps and hold +18.2, +17.8 and +10.1 ps at
+slow, typical and fast in func, sign-off's figures, and the slice's read
+sign-off's +10.3, +141.0 and +199.1 ps and +36.1, +21.4 and +11.1 ps.
 
 3 Clocks
 ========
@@ -220,10 +241,11 @@ The budgets assume the following outside the block:
 - The pixel budgets are set for a scaler placed beside the west edge and
   for the panel transmitters at the chip's edge beyond the east edge.
 
-The constraint files read the command at_mean_arrival of the sign-off
-tools, from /opt/signoff/sdc.tcl, to set the budgets from the registers'
-mean arrival. A chip flow without those tools must set the same budgets
-against the insertion delays of section 3.1.
+The constraint files by mode read the command at_mean_arrival of the
+sign-off tools, from /opt/signoff/sdc.tcl, to set the budgets from the
+registers' mean arrival. A chip flow without those tools reads the files by
+mode and corner of section 2.2 instead, which name each budget's reference
+register and source nothing.
 
 5 Resets
 ========

@@ -32,7 +32,7 @@ FLAT_TOP_SPEF             ?= $(FLAT_TOP_SPEF_$(FLAT_SOURCE))
 check-flat-timing:
 	test -f $(KIT)/kit.tcl
 	mkdir -p $(FLAT_OUT) $(FLAT_REPORTS)
-	python3 tests/flat_timing/clock_gates.py $(KIT)/kit.tcl $(FLAT_OUT)/liberty
+	python3 flow/clock_gates.py $(KIT)/kit.tcl $(FLAT_OUT)/liberty
 ifeq ($(FLAT_SOURCE),database)
 	test -f $(FLAT_TOP_DB)
 	printf '%s\n' "source $(KIT)/kit.tcl" "read_db $(FLAT_TOP_DB)" \

@@ -22,7 +22,7 @@ OWN_CHECKS_dmu_top   := check-reset check-reset-netlist check-scan check-slvt ch
                         check-stage-margin check-flat-timing check-mutants
 OWN_SETTINGS         := NETLIST=final CHECK_DB=$(BUILD_ROOT)/$$level/7_final.odb
 
-.PHONY: signoff handoff check-floorplan
+.PHONY: signoff handoff handoff-sdc check-floorplan
 
 # Every step runs, and the target fails at the end if any step failed. The
 # top's flow writes its output to top_flow.log in the sign-off folder.
@@ -111,7 +111,43 @@ handoff:
 	cp $(B)/$(LEVEL).lef $(foreach corner,slow typical fast,$(B)/$(LEVEL)_$(corner).lib $(B)/$(LEVEL)_$(corner).clocks) \
 	  $(HANDOFF_OUT)/$(LEVEL)/
 	cp constraints/$(LEVEL)_*.sdc $(HANDOFF_OUT)/$(LEVEL)/
+	$(MAKE) --no-print-directory handoff-sdc LEVEL=$(LEVEL)
 	ls -l $(HANDOFF_OUT)/$(LEVEL)
+
+# The constraints of each mode and corner as read on the finished level,
+# with each port budget's reference register named (flow/handoff_sdc.tcl),
+# and read back in a session of their own, which must time the level alike.
+# Sign-off reads one corner a session, whose mean picks the reference, so a
+# file is written for each corner. The two modes run side by side.
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := slow typical fast
+
+handoff-sdc:
+	test -d $(HANDOFF_OUT)/$(LEVEL)
+	python3 flow/clock_gates.py $(KIT)/kit.tcl $(B)/handoff_liberty > $(LOGS)/9_handoff_liberty.log
+	status=0; pids=""; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    name=$${mode}_$$corner; \
+	    CORNER=$$corner GATE_LIBS=$(B)/handoff_liberty/libs.tcl HANDOFF_MODE=$$mode HANDOFF_FIGURES=$(REPORTS)/handoff_$${name}_written.txt \
+	      HANDOFF_WRITE=$(HANDOFF_OUT)/$(LEVEL)/$(LEVEL)_$${name}.sdc \
+	      $(OPENROAD) -log $(LOGS)/9_handoff_$${name}_write.log flow/handoff_sdc.tcl > /dev/null && \
+	    CORNER=$$corner GATE_LIBS=$(B)/handoff_liberty/libs.tcl HANDOFF_MODE=$$mode HANDOFF_FIGURES=$(REPORTS)/handoff_$${name}_read.txt \
+	      HANDOFF_READ=$(HANDOFF_OUT)/$(LEVEL)/$(LEVEL)_$${name}.sdc \
+	      HANDOFF_COMPARE=$(REPORTS)/handoff_$${name}_written.txt \
+	      $(OPENROAD) -log $(LOGS)/9_handoff_$${name}_read.log flow/handoff_sdc.tcl > /dev/null || exit 1; \
+	  done & \
+	  pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for mode in $(HANDOFF_MODES); do \
+	  for corner in $(HANDOFF_CORNERS); do \
+	    grep "^handoff_sdc" $(LOGS)/9_handoff_$${mode}_$${corner}_read.log || status=1; \
+	  done; \
+	done; \
+	exit $$status
 
 handoff-%:
 	$(MAKE) --no-print-directory handoff LEVEL=$*

@@ -44,12 +44,12 @@ foreach path $inputs {
 # ============================================================================
 
 # The kit's libraries by corner, with its flip-flop libraries replaced by
-# copies whose clock gates pass the clock in shift (clock_gates.py)
+# copies whose clock gates pass the clock in shift (flow/clock_gates.py)
 source $libs_tcl
 
 switch $corner {
-  SS      { set libraries $flat_libs_slow }
-  FF      { set libraries $flat_libs_fast }
+  SS      { set libraries $gate_libs_slow }
+  FF      { set libraries $gate_libs_fast }
   default { error "flat_timing: CORNER is SS or FF, not $corner" }
 }
 foreach library $libraries {

@@ -1,6 +1,6 @@
 # ============================================================================
 # clock_gates.py  --  flip-flop libraries whose clock gates pass the clock in
-#                     scan shift, for flat timing
+#                     scan shift, for flat timing and the hand-off constraints
 # ============================================================================
 #
 # The kit's ICG cells give their CLK to GCLK delay as two arcs, each under a
@@ -11,7 +11,7 @@
 # under "(ENA) + (!ENA * SE)", has no condition, and a Tcl file that lists the
 # kit's libraries by corner with those copies in place of the originals.
 #
-#   python3 tests/flat_timing/clock_gates.py KIT_TCL OUT_DIR
+#   python3 flow/clock_gates.py KIT_TCL OUT_DIR
 #
 # It fails when a flip-flop library has no ICG cell, or when an ICG cell does
 # not hold exactly one such arc.
@@ -94,7 +94,7 @@ def main():
     out_dir.mkdir(parents=True, exist_ok=True)
 
     written = {}
-    tcl = ["# Written by tests/flat_timing/clock_gates.py from the kit settings, do not edit", ""]
+    tcl = ["# Written by flow/clock_gates.py from the kit settings, do not edit", ""]
     for role in ROLES:
         libraries = []
         for entry in lists[role]:
@@ -113,7 +113,7 @@ def main():
             libraries.append(written[entry])
         if not any("_SEQ_" in Path(entry).name for entry in lists[role]):
             sys.exit(f"clock_gates: kit_libs_{role} names no flip-flop library")
-        tcl.append(f"set flat_libs_{role} [list \\")
+        tcl.append(f"set gate_libs_{role} [list \\")
         tcl += [f"  {library} \\" for library in libraries]
         tcl += ["]", ""]
     (out_dir / "libs.tcl").write_text("\n".join(tcl))
