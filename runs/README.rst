@@ -71,7 +71,7 @@ ring inputs' hold budget; its figures are the flow's, and its sign-off
 (run by hand at six threads) also gave SIGNOFF PASS.
 
 The pictures slice_place.png and top_place.png show the placed databases of
-R02 and R03, slice_final.p ng the signed-off slice of R27 and top_final.png
+R02 and R03, slice_final.png the signed-off slice of R27 and top_final.png
 (top_small.png at half size) the signed-off top of R27, both from the finishing stage's picture, scaled. Sign-off's
 timing, layout and deck groups on R06 pass but for electrical (4 SRAM data
 pins at 221 ps of slew against 200 ps), with 0.48% IR drop, 17.6 mW, and

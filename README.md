@@ -25,19 +25,22 @@ What is not closed:
 
 - The RC fit fails at both levels: the slice's wire values give total wire
   capacitance within 2.06% of OpenRCX, but 117 of the 1,000 worst paths
-  differ by more than 5%, and the top's give +12.33% and 303 paths over
-  (R26). Three fits of the slice and four of the top have not met it. The
+  differ by more than 5%, and the top's give +12.76% and 296 paths over
+  (R27). Three fits of the slice and four of the top have not met it. The
   estimate runs long on paths whose delay is mostly wire (ports, scan hops
   and the pixel crossings), where the global routes differ from the
   detailed ones. It stands in `signoff/pending`, and `make signoff` ends
   with the RC fit as its failed step at each level.
-- Flat timing across both levels' netlists passes in func at SS and FF
-  and in shift at SS, but misses hold in shift at FF by 1.2 ps on one AXI
-  data input (axi_rdata[29]), which the top's sign-off reads at +10.1 ps or
-  more. In shift, flat timing takes clk_axi's budget from a mean 33 ps
-  earlier than sign-off's. The ring inputs' miss of R26 is closed by a
-  tighter hold budget in the ECO (R28, and R27). It stands in
-  `signoff/pending`.
+
+Flat timing across both levels' netlists now passes in both modes at SS
+and FF. Its shift sessions had left the registers behind every clock gate
+unclocked, since OpenSTA passes no edge through a kit clock gate whose
+test enable is held at 1, and so took clk_axi's budget from a mean 33 ps
+early; that gave R27's one miss (axi_rdata[29], -1.2 ps at FF). The check
+now reads the kit's flip-flop libraries with the open gate's arc
+unconditioned (commit e2aba13), and on R27's final netlists gives hold
++9.3 ps at FF and +18.2 ps at SS in both modes, with every register
+clocked.
 
 ## Release 1.0
 
@@ -88,7 +91,7 @@ that respect.
 | Port register skew, clk_pix | <= 57.9 ps | slice 14.5 ps; top 24.0 ps | R27, c91eb12 |
 | RC fit | within 5% of OpenRCX | slice: wire capacitance +2.06%, 117 of the 1,000 worst paths over 5% (port and scan paths); top: wire capacitance +12.76%, 296 paths over 5% (pixel crossings), on its fit from R14 | R27, c91eb12 |
 | Post-CTS correlation | within 25 ps | slice 16.7 ps and top 7.0 ps against routed, extracted slack ahead of the ECO; both pass | R27, c91eb12 |
-| Flat timing across the hierarchy | no negative slack | func: setup +10.3 ps at SS, hold +18.2 ps at SS and +9.3 ps at FF; shift: hold +18.4 ps at SS and -1.2 ps at FF (one AXI input); stripe 2 in +68.2 ps, stripe 0 out +139.8 ps (DR-12) | R27, c91eb12 |
+| Flat timing across the hierarchy | no negative slack | func and shift: setup +10.3 ps at SS (func), hold +18.2 ps at SS and +9.3 ps at FF; stripe 2 in +68.2 ps, stripe 0 out +139.8 ps (DR-12) | R27's netlists, check at e2aba13 |
 | DRC and LVS | clean | slice drc (44 sampled windows of 216) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R27, c91eb12 |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels from one clean `make signoff`, and with --release | R27, c91eb12 |
 
