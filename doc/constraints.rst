@@ -60,7 +60,10 @@ below the 227 ps that the SRAM inputs accept.
 
 Each budget is the external delay from the mean clock arrival at the
 registers of the level, set through at_mean_arrival of the sign-off tools.
-Before the clock tree is built it is relative to the ideal clock. The top's
+Before the clock tree is built it is relative to the ideal clock. On the
+finished level, the hand-off writes the constraints of each mode and corner
+with each budget's reference register named (CONON-DMU Integration Notes,
+section 2.2). The top's
 budgets are those of the CONON-DMU Interface, section 1, and are listed
 below with the clock that they count from. Every minimum delay is 0.
 
