@@ -109,8 +109,9 @@ lines differed, the first an input path at 550.5 ps of setup slack where
 the level's own constraints gave 538.8 ps.
 
 Both levels' views and hand-off files were written by run R27 (``make
-signoff`` at commit c91eb12). The per-corner constraint files were first
-written on R27's build, outside a make signoff run: at the top they read
+signoff`` at commit c91eb12), and again by run R29 (commit 34aef86), whose
+final netlists are R27's byte for byte. The per-corner constraint files
+were first written by R29's make signoff: at the top they read
 setup +22.7, +151.0 and +228.3 ps and hold +18.2, +17.8 and +10.1 ps at
 slow, typical and fast in func, sign-off's figures, and the slice's read
 sign-off's +10.3, +141.0 and +199.1 ps and +36.1, +21.4 and +11.1 ps.

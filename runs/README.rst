@@ -41,6 +41,8 @@ R26    dmu_top    a58b78f   sign-off   +10.2      0           +8.9      0       
 R27    dmu_slice  c91eb12   sign-off   +10.3      0           +11.1     0         0        19,588 (die)
 R27    dmu_top    c91eb12   sign-off   +22.7      0           +10.1     0         0        160,388 (die)
 R28    dmu_top    bb551bf   GDS        +10.4      0           +10.2     0         0        160,388 (die)
+R29    dmu_slice  34aef86   sign-off   +10.3      0           +11.1     0         0        19,588 (die)
+R29    dmu_top    34aef86   sign-off   +22.7      0           +10.1     0         0        160,388 (die)
 =====  =========  ========  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -68,7 +70,10 @@ commits, and gives SIGNOFF PASS. R27 is the release run, one clean make
 signoff of both levels at commit c91eb12, signed off at both levels and
 recorded in signoff.csv. R28 adds a fifth ECO round to R26's top to try the
 ring inputs' hold budget; its figures are the flow's, and its sign-off
-(run by hand at six threads) also gave SIGNOFF PASS.
+(run by hand at six threads) also gave SIGNOFF PASS. R29 is a clean make
+signoff at commit 34aef86, with flat timing reading the clock gates open in
+shift and the hand-off's constraints by corner; it repeats R27 byte for
+byte in both levels' final netlists and figure for figure in sign-off.
 
 The pictures slice_place.png and top_place.png show the placed databases of
 R02 and R03, slice_final.png the signed-off slice of R27 and top_final.png

@@ -14,12 +14,15 @@ implemented on ASAP7 with the project's own OpenROAD flow.
 
 ## Status
 
-Both levels give SIGNOFF PASS from one clean `make signoff` (run R27,
-commit c91eb12), recorded in `runs/signoff.csv`: the slice with setup
-+10.3 ps at SS and hold +11.1 ps at FF, and the top, built on that slice,
-with setup +22.7 ps at SS and hold +10.1 ps at FF. The RTL of both levels is
-complete at full size, with PLANES = 4, and frozen at commit 5642c03.
-Release 1.0 rests on R27 (see below).
+Both levels give SIGNOFF PASS from one clean `make signoff` (run R29,
+commit 34aef86), with every own check passing but the RC fit: the slice
+with setup +10.3 ps at SS and hold +11.1 ps at FF, and the top, built on
+that slice, with setup +22.7 ps at SS and hold +10.1 ps at FF. R29 repeats
+the release run R27 (commit c91eb12, recorded in `runs/signoff.csv`) byte
+for byte in both levels' final netlists and figure for figure in
+sign-off. The RTL of both levels is complete at full size, with
+PLANES = 4, and frozen at commit 5642c03. Release 1.0 rests on R27 (see
+below).
 
 What is not closed:
 
@@ -38,9 +41,9 @@ unclocked, since OpenSTA passes no edge through a kit clock gate whose
 test enable is held at 1, and so took clk_axi's budget from a mean 33 ps
 early; that gave R27's one miss (axi_rdata[29], -1.2 ps at FF). The check
 now reads the kit's flip-flop libraries with the open gate's arc
-unconditioned (commit e2aba13), and on R27's final netlists gives hold
-+9.3 ps at FF and +18.2 ps at SS in both modes, with every register
-clocked.
+unconditioned (commit e2aba13), and on the final netlists of R27 and R29
+gives hold +9.3 ps at FF and +18.2 ps at SS in both modes, with every
+register clocked.
 
 ## Release 1.0
 
@@ -91,9 +94,9 @@ that respect.
 | Port register skew, clk_pix | <= 57.9 ps | slice 14.5 ps; top 24.0 ps | R27, c91eb12 |
 | RC fit | within 5% of OpenRCX | slice: wire capacitance +2.06%, 117 of the 1,000 worst paths over 5% (port and scan paths); top: wire capacitance +12.76%, 296 paths over 5% (pixel crossings), on its fit from R14 | R27, c91eb12 |
 | Post-CTS correlation | within 25 ps | slice 16.7 ps and top 7.0 ps against routed, extracted slack ahead of the ECO; both pass | R27, c91eb12 |
-| Flat timing across the hierarchy | no negative slack | func and shift: setup +10.3 ps at SS (func), hold +18.2 ps at SS and +9.3 ps at FF; stripe 2 in +68.2 ps, stripe 0 out +139.8 ps (DR-12) | R27's netlists, check at e2aba13 |
+| Flat timing across the hierarchy | no negative slack | func and shift: setup +10.3 ps at SS (func), hold +18.2 ps at SS and +9.3 ps at FF; stripe 2 in +68.2 ps, stripe 0 out +139.8 ps (DR-12) | R29, 34aef86 |
 | DRC and LVS | clean | slice drc (44 sampled windows of 216) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R27, c91eb12 |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels from one clean `make signoff`, and with --release | R27, c91eb12 |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels from one clean `make signoff`, and with --release (R27); again from one clean `make signoff` with the lock compared (R29) | R27, c91eb12; R29, 34aef86 |
 
 ## Test command
 
