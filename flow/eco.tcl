@@ -91,9 +91,38 @@ if {$level eq "dmu_top"} {
 # free, and estimates made alongside the SPEF stop it (EST-0104). Its
 # BUFx2 repeaters then drove 33.7 fF at 170 ps in R19, so new repeaters
 # are BUFx6f or stronger.
+
+# At the top, the nets of paths within 100 ps of failing take a repeater
+# only when they are over the limit itself. A repeater that falls over a
+# slice is legalized into the spine or a channel, off the net's route. In
+# R38 one went onto the crossing of pix_in_sof[2] for the margin alone,
+# lengthened its route by 66 um and took it from +97.4 ps to +22.6 ps.
+set critical_nets {}
+if {$level eq "dmu_top"} {
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 100.0] {
+    foreach pin [[$path_end path] pins] {
+      foreach net [get_nets -quiet -of_objects $pin] {
+        if {$net ne "NULL"} {
+          dict set critical_nets [get_full_name $net] $net
+        }
+      }
+    }
+  }
+  set critical_nets [dict values $critical_nets]
+  puts "eco: [llength $critical_nets] nets on paths within 100 ps kept from the slew margin"
+}
+
 set weak_buffers [get_lib_cells {*/BUFx2_* */BUFx3_* */BUFx4_* */BUFx4f_* */BUFx5_*}]
 set_dont_use $weak_buffers
+if {[llength $critical_nets] > 0} {
+  set_dont_touch $critical_nets
+}
 repair_design -slew_margin 25
+if {[llength $critical_nets] > 0} {
+  unset_dont_touch $critical_nets
+}
+repair_design
 unset_dont_use $weak_buffers
 
 # Setup is repaired by sizing alone. A repeater or a clone splits an

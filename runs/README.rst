@@ -56,6 +56,7 @@ R39    dmu_top    e2b5fea*  sign-off   +16.1      0           +9.9      0       
 R41    dmu_top    8ef3a27*  route      +15.8      0           -8.3      0         n/a      160,388 (die)
 R42    dmu_top    8ef3a27*  route      -43.4      -147.0      -11.9     0         n/a      160,388 (die)
 R43    dmu_top    8ef3a27*  route      +40.3      0           -8.1      0         n/a      160,388 (die)
+R44    dmu_top    8ef3a27*  ECO 1      +12.3      0           +2.0      n/a       0        160,388 (die)
 =====  =========  ========  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -105,6 +106,8 @@ R41 to R43 are the three attempts at the top's stage margin, each a change
 to the tree stage in a scratch build, run from R38's placed top through
 the route stage's global route and repair; their figures are the route
 stage's at global route, and none was routed.
+R44 is the first ECO round of R38's top with the ECO's slew margin kept off
+the critical crossings, routed and extracted, with no later stage run.
 
 The pictures slice_place.png and top_place.png show the placed databases of
 R02 and R03, slice_final.png the signed-off slice of R27 and top_final.png
