@@ -661,7 +661,11 @@ ECO        extracted                   5      5
 
 At the top the route stage repairs the crossings between the ports and the
 slices on their global routes, so routing costs the tree stage's slack
-nothing, and the tree stage takes no margin. With the slice's wire values
+nothing, and the tree stage takes no margin. On the slice placed at a density of
+0.45 the route stage gains 50 to 66 ps over the tree stage on the
+crossings, so the top's stage margin fails (84.7 ps in runs R38 and R40),
+and three changes to the tree stage each lowered the route stage's own
+slack (runs R41 to R43). With the slice's wire values
 the top's worst slack at global route came within 2.1 ps of its worst
 slack once extracted (+29.2 ps against +31.3 ps, run R32), so the route stage keeps
 10 ps in hand, about 5% of a crossing's wire delay. With the top's own fit
@@ -670,7 +674,11 @@ the margins had been 10 ps and 30 ps, and extraction read the crossings
 
 The top's ECO stage repairs its routed database in two rounds, each on the
 parasitics extracted from the round before. Slew is repaired first, with
-BUFx6f or stronger repeaters. Setup is repaired by sizing alone, because a
+BUFx6f or stronger repeaters and 25 ps in hand, except on the nets of setup
+paths within 100 ps of failing, which take a repeater only when they are
+over the limit. A repeater that falls over a slice is legalized into the
+spine or a channel, off its net's route, and in run R38 one such repeater
+took 75 ps from the crossing of pix_in_sof[2] (run R44). Setup is repaired by sizing alone, because a
 new repeater splits an extracted net into nets that the repair reads as
 free of wire (in run R20 the repair read +5.9 ps on a crossing that its new
 repeaters had made 25 ps slower, -26.1 ps in sign-off). Hold is repaired

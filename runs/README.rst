@@ -53,6 +53,8 @@ R36    dmu_slice  1a14aba*  GDS        +24.7      0           +10.2     0       
 R38    dmu_slice  8ef3a27   sign-off   +24.7      0           +11.6     0         0        19,588 (die)
 R38    dmu_top    8ef3a27   sign-off   -1.7       -1.7        +9.9      0         0        160,388 (die)
 R39    dmu_top    e2b5fea*  sign-off   +16.1      0           +9.9      0         0        160,388 (die)
+R40    dmu_slice  972656c   sign-off   +24.7      0           +11.6     0         0        19,588 (die)
+R40    dmu_top    972656c   sign-off   +16.1      0           +9.9      0         0        160,388 (die)
 R41    dmu_top    8ef3a27*  route      +15.8      0           -8.3      0         n/a      160,388 (die)
 R42    dmu_top    8ef3a27*  route      -43.4      -147.0      -11.9     0         n/a      160,388 (die)
 R43    dmu_top    8ef3a27*  route      +40.3      0           -8.1      0         n/a      160,388 (die)
@@ -102,7 +104,9 @@ figures are the flow's, with sign-off's timing group alone run on it
 RC fit's path limit, each with one change in a scratch checkout that its
 record gives; R34 and R35 stopped at the route stage, and R36, whose change
 the flow took at commit 3847ac0, ran to GDS without sign-off.
-R41 to R43 are the three attempts at the top's stage margin, each a change
+R40 is the clean make signoff of release 1.1 at commit 972656c, signed off
+at both levels and with --release; it repeats R38's slice and R39's top
+figure for figure. R41 to R43 are the three attempts at the top's stage margin, each a change
 to the tree stage in a scratch build, run from R38's placed top through
 the route stage's global route and repair; their figures are the route
 stage's at global route, and none was routed.
