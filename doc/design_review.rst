@@ -451,3 +451,67 @@ The review found no fault in the retirement's change to the stages
 themselves, and did not check whether the top's extraction counts the
 slice abstract's blockages as surrounding metal, or the crosstalk of
 crossings run side by side.
+
+6 Review of the fetch abandon and the sync decode
+=================================================
+
+The change that drops the words of an abandoned fetch at the top, and that
+decodes the syncs of the cycle that takes a commit from the committed set
+(CONON-DMU Specification, sections 4.2 and 6), was reviewed from the
+specification, the interface and the RTL by a reader who had not worked on
+it. The reader traced the cases by hand and in a bench of its own, with
+read latencies from 20 ns to 6 us, resets of each domain and random
+commits, and found no word of an earlier fetch taken as a frame start. The
+findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Key
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - A burst of fetch F whose beats arrive after the AXI side has seen
+       the next fetch start is written with the new toggle, so the words
+       do not carry the toggle of the fetch that read them, as the text
+       said.
+     - minor
+     - The text gives the toggle held when the word is written. Such
+       words are dropped by their abandoned mark.
+     - Specification, section 4.2.
+   * - R6-2
+     - A word of the old fetch in the FIFO's read register at the start of
+       vertical blanking sends its first beat in that cycle and still
+       reaches its link, while the text said that every word in the FIFO
+       is dropped.
+     - minor
+     - The distributor drops only the words of abandoned bursts, and the
+       text gives every other word of an earlier fetch to the links with
+       grid_sof low. A drop by toggle at the distributor, which the
+       reviewed version also made, was taken out, since the check at the
+       links covers the same words and the bench could not tell the two
+       apart.
+     - Specification, section 4.2, and the interface's row on a fetch and
+       the next start of vertical blanking.
+   * - R6-3
+     - After a pixel reset with three bursts outstanding at 3 us of read
+       latency, the drain outlasts the first start of vertical blanking.
+       The fetch start waits for the drain, the toggle turns twice, and
+       the first fetch starts for the third frame after the reset, against
+       the interface's first frame corrected (section 7.2). This predates
+       the change.
+     - minor
+     - The interface states the outcome (section 7.2). Open: starting the
+       fetch at the first start of vertical blanking and holding its
+       bursts until the drain ends would mend it.
+     - Not covered. dmu_top_tb test=pix_reset runs at 300 ns.
+   * - R6-4
+     - The FIFO entries grow from 83 to 85 bits, so chain 25 holds 4,080
+       of the FIFO's flip-flops, not 3,984, and its length in the chain
+       tables is that of an earlier run.
+     - minor
+     - Figures renewed from the run that builds the change.
+     - Specification, section 2.2.

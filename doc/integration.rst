@@ -562,9 +562,9 @@ Interface, section 8).
 ==========================================  ==========================================
 Case                                        Outcome
 ==========================================  ==========================================
-A ring reset that ends within 3 clk_pix     Some slices may stay on their previous
-cycles of a tg_eof with tg_commit           set for one frame, so that frame can be
-                                            torn between two sets.
+A start of vertical blanking up to 2        A pending commit may still be taken,
+clk_ring cycles after the assertion of      and then by the head and every slice
+rst_ring_n                                  alike. A later one takes none.
 A COMMIT write served within 3 clk_ring     The commit may be accepted or refused.
 cycles of either edge of rst_pix_n          An accepted one is taken as usual.
 A commit response taken at ring_out         The set is taken at this start of

@@ -193,7 +193,9 @@ LOCKED      pix_in_ready follows the requests. The rules below apply.
 DROP_EOL    pix_in_ready is high. Every pixel taken outside a request is
             dropped, requests are served with substitutes. When a pixel
             with eol is taken, the state becomes LOCKED with the rest of
-            the current window closed.
+            the current window closed. An eol pixel taken at the edge
+            that sees a line's first request leaves that line's window
+            open.
 ==========  =============================================================
 
 In LOCKED, for each pixel taken at a request:
@@ -275,7 +277,7 @@ because the next frame's rows arrive before its tg_sof.
 
 At the first request of line 8r, block row r uses the rows r and r+1 if both
 are complete and not in error. When a row counts as complete at that request
-is given in section 8. Otherwise block row r shows zero correction, and
+is given in section 8. A row is judged in error once it has ended. Otherwise block row r shows zero correction, and
 LATE_ROWS or ERROR_ROWS counts it once (LATE_ROWS only with correct_en set
 and a frame start beat taken since the last tg_eof).
 
@@ -313,7 +315,8 @@ Command     Packet                       Meaning
 110, 111    header and what follows      not used, forwarded unchanged
 ==========  ===========================  =================================
 
-A node forwards every packet that is not a request with hop 0. It decrements
+The outside ring must not send commands 100 and 101 into ring_in. A node
+forwards every packet that is not a request with hop 0. It decrements
 the hop of every request that it forwards. It serves a request with hop 0 by
 replacing it with its response, which carries the same hop and address. A
 read of an address that the node does not have returns 0, and a write to it
@@ -323,15 +326,19 @@ request with a hop of 7 leaves the ring unserved with hop 0.
 6.2 Head registers
 ------------------
 
-The head node holds the registers below. Writes go to shadows; reads return
-shadows, or status where stated.
+A register narrower than 16 bits reads zeros above its width, and a write
+keeps only its width. A write to a status register, at the head or at a
+slice, is acknowledged and ignored. The head node holds the registers below. Writes go to
+shadows, and reads return shadows, or status where stated.
 
 =======  ============  ====  =======  =========================================
 Address  Name          Bits  Default  Function
 =======  ============  ====  =======  =========================================
 0x000    COMMIT        2     0        write: commit (6.4); read: bit 0 a
-                                      commit is pending, bit 1 a set has
-                                      been committed since the ring reset
+                                      commit is in progress, from its
+                                      acceptance until it ends (6.4), bit 1
+                                      a commit has become pending since the
+                                      ring reset
 0x001    CONTROL       1     0        bit 0 FETCH_EN
 0x002    BASE_LO       16    0        BASE bits 23 to 8
 0x003    BASE_HI       8     0        BASE bits 31 to 24
@@ -349,7 +356,8 @@ Address  Name          Bits  Default  Function
 =======  ============  ====  =======  =========================================
 
 H_TOTAL must be at least W + 40 and V_TOTAL at least V + 2. The status
-registers are cleared by the AXI reset and saturate.
+registers saturate. They read zero from at most 4 clk_ring cycles after the
+assertion of rst_axi_n.
 
 6.3 Slice registers
 -------------------
@@ -361,7 +369,8 @@ PLANES-2 for RECIP.
 ===============  ===========  ====  =============  =========================
 Address          Name         Bits  Default        Function
 ===============  ===========  ====  =============  =========================
-0x000 + 8c + p   LEVEL        12    1023 p         L[p] of color c
+0x000 + 8c + p   LEVEL        12    1023 p, at     L[p] of color c
+                                    most 4,095
 0x020 + 8c + p   RECIP        16    1025           R[p] of color c
 0x040            CONTROL      3     0b110          bit 0 correct_en, bit 1
                                                    dither_en, bit 2
@@ -378,8 +387,8 @@ Address          Name         Bits  Default        Function
 
 The pixel domain holds the settings in force, which a pixel reset sets to the
 defaults above. The status registers read the counters as they stood at the
-latest tg_eof: the pixel domain copies them at tg_eof and the ring domain
-takes the copy through a handshake.
+latest tg_eof. The pixel domain copies them at tg_eof and the ring domain
+takes the copy through a handshake (section 8).
 
 6.4 Commit
 ----------
@@ -407,7 +416,8 @@ committed by a write to the head's COMMIT register.
    signals through a synchronizer that it holds a committed set, and a slice
    without one ignores tg_commit.
 6. The commit ends once the pixel domain has taken it and the ring domain has
-   seen the acknowledgment. A further commit is refused until then.
+   seen the acknowledgment, at most 8 clk_ring cycles after the take. A
+   further commit is refused until then.
 
 A frame so never mixes settings, and the table and the settings change
 together. Software must wait for the commit response before it writes the
@@ -455,7 +465,12 @@ rst_ring_n  slice   ring_in_ready,         after      ring_in_ready after
 rst_pix_n   top     pix_in_ready,          after      the slices run from
                     pix_out_valid,         edge 4     edge 6 of the release,
                     pix_out_hsync,                    the top's pixel logic
-                    pix_out_vsync                     from edge 5
+                    pix_out_vsync                     from edge 5,
+                                                      pix_out_hsync and
+                                                      pix_out_vsync low
+                                                      until edge 20 and
+                                                      from it following h'
+                                                      and v'
 rst_axi_n   top     axi_arvalid,           at the     axi_rready after edge 5
                     axi_rready             assertion  of the release,
                                                       axi_arvalid at the next
@@ -481,7 +496,9 @@ at the top, after they run again. The grid fill then waits for a frame start
 beat and the alignment for a sof pixel. If the head's ring domain holds a
 committed set and no commit is in progress, that start of vertical blanking
 takes it (6.4) and starts the first frame's fetch with it, so the first frame
-after reset is corrected. A commit in progress is taken at a later start of
+after reset is corrected. If the AXI side is still discarding the beats of
+the bursts outstanding at the reset then, the fetch starts only at a later
+start of vertical blanking, and the frames before it show zero correction. A commit in progress is taken at a later start of
 vertical blanking, once pending, and the frames before it run on the
 defaults.
 
@@ -519,17 +536,30 @@ resource, or states that their order is free.
        waits for a frame start, so the beat is dropped unless it has
        grid_sof.
    * - A row's eor beat and the first request of line 8r
-     - A row whose eor beat was taken 16 or more cycles before that request
-       is complete for block row r. One whose eor beat is taken after it is
-       not. In between the outcome is free.
+     - At the slice's grid link, a row whose eor beat was taken 16 or more
+       cycles before that request is complete for block row r. One whose
+       eor beat is taken after it is not. In between the outcome is free.
+       At the top's ports, a row whose last beat is taken at the AXI port
+       140 or more clk_pix cycles before that request is complete, if its
+       slot and the slots of the rows ahead of it are free. The 140 cycles
+       are 6 to cross into the pixel domain (one clk_axi cycle to the FIFO
+       entry, three edges through the pointer synchronizer and one to the
+       read register), 98 for the row's last word and the 48 that can be
+       ahead of it (47 in the FIFO's entries and one in its read register)
+       at two link beats each, 14 for the single cycles in which the
+       slices' macro reads hold grid_ready low (at most 2 in 16), 2 for the
+       spine and near register slices, 16 at the slice, and 4 of margin.
    * - A waiting sof pixel and tg_sof
      - A sof pixel that first appears at the edge of the request with tg_sof
        is held, and the slice locks at the next frame start.
    * - A fetch and the next start of vertical blanking
      - The fetch still running is abandoned (CONON-DMU Specification,
-       section 4.2). The words of its outstanding bursts still reach the
-       links, ahead of the new fetch's words. A slice that waits for a frame
-       start drops those of their beats that carry no grid_sof.
+       section 4.2). The words of its bursts still outstanding at the AXI
+       side then are dropped at the top. Its other words reach the links
+       ahead of the new fetch's, and from the link cycle of tg_eof on they
+       carry no grid_sof, so the slices, which wait for a frame start, drop
+       them. The new frame's rows come from the new
+       fetch alone, and a row that it has not completed in time is late.
    * - A ring write and tg_sof
      - The write goes to a shadow only. Settings reach the pixel domain only
        through a commit, so a frame start between two related writes changes
@@ -551,13 +581,17 @@ resource, or states that their order is free.
        clk_ring cycles of either edge of rst_pix_n may be accepted or refused.
        An accepted one is taken like any other commit (6.4).
    * - A ring reset and a tg_eof with tg_commit
-     - A ring reset that ends within 3 clk_pix cycles of a tg_eof with
-       tg_commit may leave some slices on their previous set for one frame,
-       because the slices' synchronized record and the head's pending flag
-       cross in different cycles.
+     - A pending commit, or the re-apply after a pixel reset, may still be
+       taken at a start of vertical blanking up to 2 clk_ring cycles after
+       the assertion of rst_ring_n, and is never taken later. The slices
+       clear their record of a committed set from edge 4 of the ring reset,
+       so a set taken in that window is taken by the head and every slice
+       alike. The release of rst_ring_n changes nothing in the pixel
+       domain.
    * - A slice status read and the increment of its counter
      - They never meet. The status registers hold the counters as they stood
-       at the latest tg_eof.
+       at the latest tg_eof. A read served within 5 clk_ring cycles after
+       the slice's tg_eof may return the counts of the tg_eof before.
    * - A head status read and the increment of its counter
      - STRAY_BEATS and ERROR_BEATS are copies that a handshake refreshes from
        the AXI domain without pause. A beat counted there shows in the copy

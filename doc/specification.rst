@@ -103,7 +103,7 @@ top      25         clk_axi   4,450                   44.5 us
 top      26         clk_ring  411                     4.1 us
 =======  =========  ========  ======================  ===================
 
-The crossing FIFO alone holds 3,984 of chain 25's flip-flops, so that chain
+The crossing FIFO alone holds 4,080 of chain 25's flip-flops, so that chain
 sets the top's load time. The top's scan ports are fixed by the interface,
 so the chain is not split. SRAMs are behind dmu_sram_256x128 and dmu_sram_256x64, and
 two-stage synchronizers behind dmu_sync.
@@ -173,8 +173,8 @@ rst_axi_n       The AXI master and the FIFO write side clear. rst_axi_n
                 The pixel side sees the synchronized in-reset flag, clears
                 its FIFO read pointer and the distributor, and ends the
                 current grid row on every link without eor. Rows that are
-                not complete are used as zero correction and counted
-                (CONON-DMU Interface, section 5.2). Fetching resumes at the
+                not complete are used as zero correction and counted in
+                LATE_ROWS (CONON-DMU Interface, section 5.2). Fetching resumes at the
                 next start of vertical blanking.
 rst_ring_n      Ring nodes and the ring head clear their shadows to the
                 defaults, their packet state and the commit state. A commit
@@ -301,7 +301,7 @@ NW = (W/8 + 2) / 2 words of 16 bytes (81 at W = 1,280), so a row is
 (bits 10 x PLANES - 1 to 0) and 2j+1 (bits 20 x PLANES - 1 to 10 x PLANES);
 plane p of a point is bits 10p+9 to 10p of its field, in two's complement.
 A word so uses 80 of its 128 bits at PLANES = 4. The upper point of the last
-word is unused when W/8 + 1 is odd.
+word is unused when W/8 + 1 is odd. Addresses wrap modulo 2^32.
 
 4.2 AXI fetch
 -------------
@@ -314,13 +314,23 @@ burst only when the FIFO's free entries, less the beats already outstanding,
 cover it. axi_rready is so high in every cycle out of reset. A beat that
 arrives with no burst outstanding is dropped and counted (STRAY_BEATS). A
 beat whose RRESP is not OKAY is kept, with its error flag set, and counted
-(ERROR_BEATS).
+(ERROR_BEATS), also while the beats of a pixel reset are discarded.
 
 The fetch of a frame starts at each start of vertical blanking (tg_eof at the
 timing generator) when FETCH_EN is set, with the BASE, PITCH, W and V in
-force there. A fetch that is still running then is abandoned: the master
-issues no more of its bursts, and the words of its outstanding bursts are
-written to the FIFO as usual.
+force there. A fetch that is still running then is abandoned. The start
+reaches the AXI side through a synchronizer, and the master can still issue
+a burst of the abandoned fetch up to 4 clk_axi cycles after the start of
+vertical blanking, but none later. The beats of the bursts outstanding then
+are still taken and written to the FIFO, marked as abandoned, and the
+distributor drops the marked words. Every word also carries the fetch
+toggle that the AXI side holds when it writes the word. A word whose toggle
+is not the timing generator's reaches its link with grid_sof low from the
+second cycle after the start of vertical blanking, which is the first link
+cycle that the slices count in the new frame (CONON-DMU Interface, section
+8). That covers the words of the abandoned fetch that are in the FIFO or on
+the spine at the start of vertical blanking, and those written before the
+AXI side sees it.
 
 4.3 Crossing FIFO
 -----------------
@@ -328,7 +338,8 @@ written to the FIFO as usual.
 The FIFO has 48 entries in flip-flops with Gray-coded pointers through
 dmu_sync, so three bursts of 16 beats can be outstanding. An entry holds the
 word's 20 x PLANES used bits, the frame start flag (first word of row 0), the
-row start flag and the error flag, 83 bits at PLANES = 4.
+row start flag, the error flag, the fetch toggle and the abandoned mark
+(4.2), 85 bits at PLANES = 4.
 
 A row must arrive within 12,000 pixel cycles (13.9 us), which is 0.105 words
 a nanosecond. Three bursts in flight sustain this up to an average read
@@ -617,6 +628,12 @@ estimated M2, so that 0.01 fF/um on it moves the top's wire capacitance by
 1.7%. A new fit of the slice is therefore taken only when the correlation
 check passes with it at the top as well.
 
+Clock wires are estimated apart from signal wires, as M5 for the tree
+builder. Both levels take M5's resistance and a capacitance fitted to the
+extracted clock nets of a routed slice, 0.0193 kohm/um and 0.12 fF/um, in
+place of the kit's 0.0514 kohm/um and 0.1445 fF/um. The top's tree stages
+take 0.0386 kohm/um and 0.136 fF/um (9.2).
+
 The bounds hold on the least-squares values, before the scale. The scale
 then takes the used values of M2, V1, V2 and V3 outside them, because the
 estimate's M2 and its vias follow its gcells, not the routes. A fit on the
@@ -751,9 +768,9 @@ The pads are only as good as the tree stage's estimate of the clock wires.
 At the top about half of each clock net's wire runs on M2 and M3 near its
 sinks, and on the routed top of run R11 the clock nets' resistance was 1.73
 times the estimate's and their capacitance 13% more. The top's tree stages
-so take twice the kit's clock wire resistance and 13% more capacitance
-(flow/clock_rc.tcl); with the kit's values the routed clk_pix insertion had
-come out 174 ps above the tree stage's. The repeaters that the tree
+so take twice the slice's clock wire resistance and 1.13 times its
+capacitance (8.3, flow/clock_rc.tcl). With the slice's values the routed
+clk_pix insertion had come out 174 ps above the tree stage's (run R12). The repeaters that the tree
 builder's net repair leaves on the register tree's root are taken out
 before the root moves to the trunk's end, since they stay by the port.
 

@@ -19,7 +19,7 @@ module dmu_axi_master
 
   input  logic [6:0]           read_position,
   output logic                 write_valid,
-  output logic [WORD_USED+2:0] write_data,
+  output logic [WORD_USED+4:0] write_data,
   output logic                 write_clear,
 
   output logic                 arvalid,
@@ -79,10 +79,12 @@ module dmu_axi_master
   logic [4:0]  ar_length;
   logic        ar_row_start;
   logic        ar_frame_start;
+  logic        ar_abandoned;
   logic        ar_done;
 
   // Bursts outstanding
   logic [6:0]  queue [QUEUE_DEPTH];
+  logic [QUEUE_DEPTH-1:0] queue_abandoned;
   logic [1:0]  queue_head;
   logic [1:0]  queue_tail;
   logic [2:0]  queue_count;
@@ -264,6 +266,16 @@ module dmu_axi_master
 
   assign ar_done = arvalid && arready;
 
+  // A fetch start abandons the address pending and every burst outstanding.
+  // An address issued in the same cycle still belongs to the earlier fetch.
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      ar_abandoned <= 1'b1;
+    end else if (issue) begin
+      ar_abandoned <= 1'b0;
+    end
+  end
+
   // Bursts outstanding, in order
   assign queue_empty      = (queue_count == 3'd0);
   assign head_length      = queue[queue_head][6:2];
@@ -273,6 +285,14 @@ module dmu_axi_master
   always_ff @(posedge clk) begin
     if (ar_done) begin
       queue[queue_tail] <= {ar_length, ar_row_start, ar_frame_start};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fetch_start) begin
+      queue_abandoned <= '1;
+    end else if (ar_done) begin
+      queue_abandoned[queue_tail] <= ar_abandoned;
     end
   end
 
@@ -328,8 +348,11 @@ module dmu_axi_master
     end
   end
 
+  // Each word carries its fetch's toggle and a mark for an abandoned burst,
+  // by which the distributor drops the words of an earlier fetch
   assign write_valid = beat_kept && !draining;
-  assign write_data  = {head_frame_start && beat_count == 5'd0, head_row_start && beat_count == 5'd0, beat_error, beat_data};
+  assign write_data  = {queue_abandoned[queue_head], toggle_seen, head_frame_start && beat_count == 5'd0,
+                        head_row_start && beat_count == 5'd0, beat_error, beat_data};
 
   // Status counters
   always_ff @(posedge clk) begin

@@ -9,10 +9,11 @@ module dmu_grid_distributor
   input  logic                 rst,
   input  logic                 scan_en,
   input  logic [7:0]           h_blocks,
+  input  logic                 fetch_toggle,
 
   input  logic                 word_valid,
   output logic                 word_ready,
-  input  logic [WORD_USED+2:0] word_data,
+  input  logic [WORD_USED+4:0] word_data,
 
   output logic [5:0]           grid_valid,
   input  logic [5:0]           grid_ready,
@@ -21,13 +22,16 @@ module dmu_grid_distributor
   output logic [5:0]           grid_eor
 );
 
-  localparam int         LINK_BITS  = 66;
+  localparam int         LINK_BITS  = 67;
   localparam int         SPINE_BITS = LINK_BITS + 3;
   localparam logic [2:0] NO_SLICE   = 3'd6;
 
   logic [6:0]            color_words;
   logic [7:0]            part_last;
 
+  logic                  word_abandoned;
+  logic                  word_toggle;
+  logic                  word_stale;
   logic                  word_frame_start;
   logic                  word_row_start;
   logic                  word_error;
@@ -51,6 +55,7 @@ module dmu_grid_distributor
   logic [2:0]            spine_slice;
   logic [5:0]            near_ready;
   logic [LINK_BITS-1:0]  near_data [6];
+  logic                  link_toggle;
 
   // A slice's part of a row is three colors of NW words
   always_ff @(posedge clk) begin
@@ -61,6 +66,8 @@ module dmu_grid_distributor
   // Word position
   // A row start word resynchronizes the position, and words seen before
   // any row start after a reset are dropped.
+  assign word_abandoned   = word_data[WORD_USED+4];
+  assign word_toggle      = word_data[WORD_USED+3];
   assign word_frame_start = word_data[WORD_USED+2];
   assign word_row_start   = word_data[WORD_USED+1];
   assign word_error       = word_data[WORD_USED];
@@ -70,16 +77,23 @@ module dmu_grid_distributor
   assign word_first_row   = word_row_start ? word_frame_start : first_row;
   assign word_part_end    = (word_part == part_last);
 
+  // Words of abandoned bursts
+  // They are dropped whole at the first beat and leave the position as it
+  // is. They carry the toggle of the fetch after them, so the check at the
+  // links below cannot catch them.
+  assign word_stale = !second_beat && word_abandoned;
+
   // Two beats a word, the word leaves the FIFO with its second beat
-  assign spine_in_valid = word_valid && (word_slice != NO_SLICE);
-  assign send           = word_valid && (spine_in_ready || word_slice == NO_SLICE);
-  assign word_ready     = send && second_beat;
+  assign spine_in_valid = word_valid && !word_stale && (word_slice != NO_SLICE);
+  assign send           = word_valid && !word_stale && (spine_in_ready || word_slice == NO_SLICE);
+  assign word_ready     = (send && second_beat) || (word_valid && word_stale);
 
   always_comb begin
     if (second_beat) begin
-      spine_in_data = {word_slice, 1'b0, word_part_end, word_error, {(WORD_BITS-1-WORD_USED){1'b0}}, word_bits[WORD_USED-1:64]};
+      spine_in_data = {word_slice, word_toggle, 1'b0, word_part_end, word_error, {(WORD_BITS-1-WORD_USED){1'b0}},
+                       word_bits[WORD_USED-1:64]};
     end else begin
-      spine_in_data = {word_slice, word_first_row && word_part == 8'd0, 1'b0, word_bits[63:0]};
+      spine_in_data = {word_slice, word_toggle, word_first_row && word_part == 8'd0, 1'b0, word_bits[63:0]};
     end
   end
 
@@ -96,7 +110,7 @@ module dmu_grid_distributor
       slice     <= NO_SLICE;
       part      <= '0;
       first_row <= 1'b0;
-    end else if (word_ready) begin
+    end else if (send && second_beat) begin
       first_row <= word_first_row;
       if (word_part_end) begin
         slice <= (word_slice == NO_SLICE) ? NO_SLICE : word_slice + 3'd1;
@@ -126,6 +140,20 @@ module dmu_grid_distributor
   assign spine_slice = spine_data[SPINE_BITS-1:LINK_BITS];
   assign spine_ready = near_ready[spine_slice];
 
+  // Toggle in force at the links, one cycle behind the timing generator's.
+  // A frame-start beat of an earlier fetch is sent without its frame start
+  // from the second cycle after a start of vertical blanking, the first
+  // link cycle that the slices count in the new frame. That covers the
+  // words in the FIFO and on the spine at that start, and those written
+  // before the AXI side saw it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      link_toggle <= '0;
+    end else begin
+      link_toggle <= fetch_toggle;
+    end
+  end
+
   for (genvar s = 0; s < 6; s++) begin : g_link
     dmu_reg_slice #(
       .WIDTH (LINK_BITS)
@@ -141,7 +169,7 @@ module dmu_grid_distributor
       .out_data  (near_data[s])
     );
 
-    assign grid_sof[s]             = near_data[s][65];
+    assign grid_sof[s]             = near_data[s][65] && (near_data[s][66] == link_toggle);
     assign grid_eor[s]             = near_data[s][64];
     assign grid_data[64*s+63:64*s] = near_data[s][63:0];
   end

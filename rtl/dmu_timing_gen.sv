@@ -76,6 +76,10 @@ module dmu_timing_gen
   logic [4:0]            timing_now;
   logic [4:0]            timing_first [6];
   logic [4:0]            timing_second [6];
+  logic                  hsync_take;
+  logic                  vsync_take;
+  logic                  hsync_now;
+  logic                  vsync_now;
   logic [SYNC_DELAY-1:0] hsync_delay;
   logic [SYNC_DELAY-1:0] vsync_delay;
 
@@ -174,15 +178,22 @@ module dmu_timing_gen
   end
 
   // Panel syncs
-  // The windows are decoded on h and v and the results are delayed, which
-  // matches delaying the counters except in the 15 cycles after a commit.
+  // The windows are decoded on h and v and the results are delayed. In the
+  // cycle that takes a commit, v and the sync positions still hold the set
+  // before it, so that cycle is decoded from the committed set at h = 0 and
+  // v = V.
+  assign hsync_take = (committed_hsync_start == 12'd0) && (committed_hsync_end != 12'd0);
+  assign vsync_take = (committed_v_active >= committed_vsync_start) && (committed_v_active < committed_vsync_end);
+  assign hsync_now  = commit_take ? hsync_take : (h >= hsync_start) && (h < hsync_end);
+  assign vsync_now  = commit_take ? vsync_take : (v >= vsync_start) && (v < vsync_end);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       hsync_delay <= '0;
       vsync_delay <= '0;
     end else begin
-      hsync_delay <= {hsync_delay[SYNC_DELAY-2:0], (h >= hsync_start) && (h < hsync_end)};
-      vsync_delay <= {vsync_delay[SYNC_DELAY-2:0], (v >= vsync_start) && (v < vsync_end)};
+      hsync_delay <= {hsync_delay[SYNC_DELAY-2:0], hsync_now};
+      vsync_delay <= {vsync_delay[SYNC_DELAY-2:0], vsync_now};
     end
   end
 

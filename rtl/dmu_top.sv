@@ -249,11 +249,11 @@ module dmu_top
   logic                 rready;
   logic [6:0]           read_position;
   logic                 write_valid;
-  logic [WORD_USED+2:0] write_data;
+  logic [WORD_USED+4:0] write_data;
   logic                 write_clear;
   logic                 word_valid;
   logic                 word_ready;
-  logic [WORD_USED+2:0] word_data;
+  logic [WORD_USED+4:0] word_data;
 
   dmu_axi_master u_axi_master (
     .clk                (clk_axi),
@@ -292,7 +292,7 @@ module dmu_top
   assign axi_arid    = 4'd0;
 
   dmu_grid_fifo #(
-    .WIDTH (WORD_USED + 3)
+    .WIDTH (WORD_USED + 5)
   ) u_grid_fifo (
     .scan_en       (scan_en),
     .clk_write     (clk_axi),
@@ -318,18 +318,19 @@ module dmu_top
   logic [5:0]   grid_eor;
 
   dmu_grid_distributor u_grid_distributor (
-    .clk        (clk_pix),
-    .rst        (pix_read_clear),
-    .scan_en    (scan_en),
-    .h_blocks   (h_active[10:3]),
-    .word_valid (word_valid),
-    .word_ready (word_ready),
-    .word_data  (word_data),
-    .grid_valid (grid_valid),
-    .grid_ready (grid_ready),
-    .grid_data  (grid_data),
-    .grid_sof   (grid_sof),
-    .grid_eor   (grid_eor)
+    .clk          (clk_pix),
+    .rst          (pix_read_clear),
+    .scan_en      (scan_en),
+    .h_blocks     (h_active[10:3]),
+    .fetch_toggle (fetch_toggle),
+    .word_valid   (word_valid),
+    .word_ready   (word_ready),
+    .word_data    (word_data),
+    .grid_valid   (grid_valid),
+    .grid_ready   (grid_ready),
+    .grid_data    (grid_data),
+    .grid_sof     (grid_sof),
+    .grid_eor     (grid_eor)
   );
 
   // ==========================================================================
