@@ -80,9 +80,9 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=late",
+      "+test=late,late_frame,late_fetch",
       "+test=pitch",
-      "+test=commit",
+      "+test=commit,sync_commit",
       "+test=commit_reset",
       "+test=axi_reset",
       "+test=ring_reset",

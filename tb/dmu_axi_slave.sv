@@ -102,6 +102,27 @@ module dmu_axi_slave (
   int           release_edges;
 
   initial begin
+    failures      = 0;
+    epoch         = 0;
+    rdata_q       = '0;
+    rresp_q       = '0;
+    reset_cycles  = 0;
+    release_edges = READY_EDGE;
+    reset_ps      = 0;
+    restart();
+  end
+
+  // Tables, behavior, fetch state and records as at time zero. Between the
+  // tests of a run it is called with rst_n low and the port reset alongside.
+  // The failure count is left alone, because the bench takes it at the end
+  // of each test, and so is the record of the reset itself.
+  function automatic void restart();
+    memory.delete();
+    error_word.delete();
+    hold_until_ps.delete();
+    bursts.delete();
+    ar_log_address.delete();
+    ar_log_beats.delete();
     tables          = 0;
     latency_min_ns  = 60;
     latency_max_ns  = 140;
@@ -111,7 +132,6 @@ module dmu_axi_slave (
     reset_alongside = 1;
     ar_forbidden    = 0;
     checks_enabled  = 1;
-    failures        = 0;
     error_beats     = 0;
     stray_beats     = 0;
     outstanding     = 0;
@@ -122,21 +142,15 @@ module dmu_axi_slave (
     next_row        = 0;
     next_burst      = 0;
     beat_index      = 0;
-    epoch           = 0;
     rvalid_q        = 0;
-    rdata_q         = '0;
-    rresp_q         = '0;
     rlast_q         = 0;
     arready_q       = 0;
     rready_seen     = 0;
     ar_waiting      = 0;
     ar_waiting_address = '0;
     ar_waiting_length  = '0;
-    reset_cycles    = 0;
-    release_edges   = READY_EDGE;
-    reset_ps        = 0;
     clear_fetch_record();
-  end
+  endfunction
 
   // Port drive. A fabric port that is not reset alongside keeps its beat valid through the reset.
   assign arready = arready_q & rst_n;

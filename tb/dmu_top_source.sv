@@ -6,6 +6,7 @@
 
 module dmu_top_source (
   input  logic        clk,
+  input  logic        restart,
   input  int          width,
   input  int          lines,
   input  logic        scramble,
@@ -37,7 +38,8 @@ module dmu_top_source (
   bit advance;
   bit skipping;
 
-  initial begin
+  // First pixel of frame 0, offered at the next falling edge
+  function automatic void start_over();
     column      = 0;
     line        = 0;
     field       = 0;
@@ -50,6 +52,10 @@ module dmu_top_source (
     tag_column  = 0;
     tag_line    = 0;
     frame_index = 0;
+  endfunction
+
+  initial begin
+    start_over();
   end
 
   // Codes mostly uniform, with the ends of the range now and then. A dark or
@@ -128,9 +134,12 @@ module dmu_top_source (
     end
   endfunction
 
-  // Garbage while scrambling, then a restart at the first pixel of a frame
+  // Garbage while scrambling, then a restart at the first pixel of a frame.
+  // A restart between the tests of a run goes back to the state at time zero.
   always @(negedge clk) begin
-    if (scramble) begin
+    if (restart) begin
+      start_over();
+    end else if (scramble) begin
       column   = 0;
       line     = 0;
       advance  = 1;

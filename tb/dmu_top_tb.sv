@@ -24,8 +24,10 @@ module dmu_top_tb;
   localparam int COLOR_WORDS = (WIDTH_MAX / 8 + 2) / 2;
   localparam int GRID_ROWS   = 8;
 
-  // Generator cycles from the output-aligned counters back to the request
-  localparam int REQUEST_LEAD = LATENCY + 1;
+  // Generator cycles from the output-aligned counters back to the request,
+  // and back to the generator's own counters
+  localparam int REQUEST_LEAD   = LATENCY + 1;
+  localparam int GENERATOR_LEAD = 2 + 1 + LATENCY;
 
   // Reset length
   localparam real RESET_NS = 200.0;
@@ -65,6 +67,22 @@ module dmu_top_tb;
   // edges after its release, both measured on the RTL.
   localparam int     EOF_LEAD         = 14;
   localparam int     START_BEAT_EDGES = 80;
+
+  // Sync tries: short lines whose hsync window may start at h' = 0
+  localparam int SYNC_WIDTH   = 40;
+  localparam int SYNC_H_TOTAL = 100;
+  localparam int SYNC_PITCH   = 4;
+
+  // Abandoned fetch tries. The three bursts that fill the FIFO's credit carry
+  // words 0 to 47 of row 0: slice 0's whole part and the first 15 words of
+  // slice 1's.
+  localparam int FETCH_WIDTH   = 160;
+  localparam int FETCH_LINES   = 16;
+  localparam int FETCH_H_TOTAL = 240;
+  localparam int FETCH_V_TOTAL = 24;
+  localparam int FETCH_PITCH   = 13;
+  localparam int FETCH_BURSTS  = 3;
+  localparam int FETCH_TRIES   = 8;
 
   localparam int HEAD_REGISTERS  = 12;
   localparam int SLICE_REGISTERS = 3 * PLANES + 3 * (PLANES - 1) + 3;
@@ -243,6 +261,7 @@ module dmu_top_tb;
   int   source_width;
   int   source_lines;
   logic source_scramble;
+  logic source_restart;
   int   tag_column   [STREAMS];
   int   tag_line     [STREAMS];
   int   source_frame [STREAMS];
@@ -262,6 +281,7 @@ module dmu_top_tb;
   for (genvar s = 0; s < STREAMS; s++) begin : stream
     dmu_top_source source (
       .clk          (clk_pix),
+      .restart      (source_restart),
       .width        (source_width),
       .lines        (source_lines),
       .scramble     (source_scramble),
@@ -296,6 +316,16 @@ module dmu_top_tb;
   int    watchdog_ns;
   real   pix_period_ns;
 
+  // Tests of the run, in order, and their outcome so far
+  string tests [$];
+  int    test_index;
+  bit    test_open;
+  real   test_start_ns;
+  int    run_errors;
+  string failed_tests;
+  int    run_latency_min;
+  int    run_latency_max;
+
   // Register mirrors
   head_set_t  shadow_head;
   head_set_t  committed_head;
@@ -317,6 +347,7 @@ module dmu_top_tb;
   int  cycle;
   bit  locked;
   bit  lock_allowed;
+  bit  lock_at_release;
   bit  pix_in_reset;
   int  pix_reset_cycles;
   int  pix_release_cycle;
@@ -332,6 +363,9 @@ module dmu_top_tb;
   bit  frame_active;
   int  loose_frames;
   bit  rows_may_be_late;
+  int  fetch_try_frame;
+  int  fetch_try_lead;
+  int  fetch_try_errors;
   bit  scramble_phase;
 
   // Table of the frame shown
@@ -1004,7 +1038,9 @@ module dmu_top_tb;
     source_lines     = int'(head_in_force.v_active);
   endfunction
 
-  function automatic void lock_model();
+  // The model locks at the first vsync, or at the edge of the release at which h' and v'
+  // of the first start of vertical blanking reach the output
+  function automatic void lock_model(input bit at_release);
     int lines;
     locked      = 1;
     frame_count = 0;
@@ -1019,10 +1055,13 @@ module dmu_top_tb;
     end
     commit_scheduled = 0;
     model_h          = 0;
-    model_v          = int'(head_in_force.vsync_start);
+    model_v          = at_release ? int'(head_in_force.v_active) : int'(head_in_force.vsync_start);
     frame_active     = 0;
     fetch_mark       = -1;
     prepare_frame();
+    if (at_release) begin
+      return;
+    end
 
     // The first vsync follows the first start of vertical blanking by whole lines
     lines = int'(head_in_force.vsync_start) - int'(head_in_force.v_active);
@@ -1385,20 +1424,26 @@ module dmu_top_tb;
   // One pixel-clock edge of the model
   function automatic void model_step();
     bit active;
+    bit hsync;
+    bit vsync;
     active = model_h < int'(head_in_force.h_active) && model_v < int'(head_in_force.v_active);
+    hsync  = model_h >= int'(head_in_force.hsync_start) && model_h < int'(head_in_force.hsync_end);
+    vsync  = model_v >= int'(head_in_force.vsync_start) && model_v < int'(head_in_force.vsync_end);
     for (int s = 0; s < STREAMS; s++) begin
       if (pix_out_valid[s] != active) begin
         fail($sformatf("stream %0d: pix_out_valid %0d at h' %0d v' %0d", s, pix_out_valid[s],
                        model_h, model_v));
       end
     end
-    if (pix_out_hsync != (model_h >= int'(head_in_force.hsync_start)
-                          && model_h < int'(head_in_force.hsync_end))) begin
-      fail($sformatf("pix_out_hsync %0d at h' %0d", pix_out_hsync, model_h));
+    if (pix_out_hsync != hsync) begin
+      fail($sformatf("pix_out_hsync %0d at h' %0d v' %0d, expected %0d for HSYNC_START %0d END %0d",
+                     pix_out_hsync, model_h, model_v, hsync, head_in_force.hsync_start,
+                     head_in_force.hsync_end));
     end
-    if (pix_out_vsync != (model_v >= int'(head_in_force.vsync_start)
-                          && model_v < int'(head_in_force.vsync_end))) begin
-      fail($sformatf("pix_out_vsync %0d at v' %0d h' %0d", pix_out_vsync, model_v, model_h));
+    if (pix_out_vsync != vsync) begin
+      fail($sformatf("pix_out_vsync %0d at v' %0d h' %0d, expected %0d for VSYNC_START %0d END %0d",
+                     pix_out_vsync, model_v, model_h, vsync, head_in_force.vsync_start,
+                     head_in_force.vsync_end));
     end
 
     if (model_h == 0 && model_v == 0) begin
@@ -1463,10 +1508,14 @@ module dmu_top_tb;
       end
     end
 
-    // Timing found at the first vsync, then checked at every edge
-    if (!locked && lock_allowed && !pix_in_reset && !scramble_phase
+    // Timing found at the first vsync, or known from the release, then checked at every edge
+    if (!locked && lock_allowed && lock_at_release && !pix_in_reset && !scramble_phase
+        && cycle - pix_release_cycle == FIRST_OUTPUT_EDGE) begin
+      lock_model(1);
+    end
+    if (!locked && lock_allowed && !lock_at_release && !pix_in_reset && !scramble_phase
         && cycle > pix_release_cycle + 4 && pix_out_vsync && !vsync_previous) begin
-      lock_model();
+      lock_model(0);
     end
     if (locked) begin
       model_step();
@@ -1477,8 +1526,9 @@ module dmu_top_tb;
   end
 
   // The slices run from edge 6 of the release, so pix_in_ready follows the alignment from
-  // edge 7: high for a waiting pixel without sof. The first hsync comes with h' of the set that
-  // the first start of vertical blanking takes.
+  // edge 7: high for a waiting pixel without sof. Both syncs stay low until h' and v' of the
+  // first start of vertical blanking reach the output, and the first hsync comes with h' of the
+  // set that it takes.
   function automatic void check_pixel_release();
     if (pix_release_edges < PIX_READY_EDGE && pix_in_ready != '0) begin
       fail($sformatf("pix_in_ready %b at edge %0d of the release", pix_in_ready,
@@ -1494,6 +1544,10 @@ module dmu_top_tb;
     if (pix_out_hsync != (pix_release_edges == first_hsync_edge)) begin
       fail($sformatf("pix_out_hsync %0d at edge %0d of the release, first expected at edge %0d",
                      pix_out_hsync, pix_release_edges, first_hsync_edge));
+    end
+    if (pix_out_vsync && pix_release_edges < FIRST_OUTPUT_EDGE) begin
+      fail($sformatf("pix_out_vsync 1 at edge %0d of the release, expected low until edge %0d",
+                     pix_release_edges, FIRST_OUTPUT_EDGE));
     end
   endfunction
 
@@ -1623,6 +1677,25 @@ module dmu_top_tb;
     end while (!(locked && model_v == line && model_h == 1) && waited < 200000);
   endtask
 
+  // Wait for the falling edge that comes count cycles before the output reaches h' = 0, v' = V,
+  // or after it for a negative count. Falling edges see the model settled, so the wait holds to
+  // the cycle whatever order the processes of a rising edge run in.
+  task automatic wait_frame_end(input int count);
+    int left;
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_pix);
+      waited++;
+      if (model_v < int'(head_in_force.v_active)) begin
+        left = (int'(head_in_force.v_active) - 1 - model_v) * int'(head_in_force.h_total)
+               + int'(head_in_force.h_total) - model_h;
+      end else begin
+        left = -((model_v - int'(head_in_force.v_active)) * int'(head_in_force.h_total) + model_h);
+      end
+    end while (!(locked && left == count) && waited < 200000);
+  endtask
+
   task automatic wait_frames(input int count);
     int target;
     target = frames_shown + count;
@@ -1690,15 +1763,31 @@ module dmu_top_tb;
     ring_wait_idle(5000);
   endtask
 
-  task automatic latency_figure();
+  // Each test shows one latency, and the run prints the figure once at its
+  // end, because sign-off keeps only the last value of a figure printed twice
+  function automatic void check_latency();
     if (latency_max < 0) begin
       fail("no pixel latency measured");
     end else if (latency_min != latency_max) begin
       fail($sformatf("latency from %0d to %0d cycles", latency_min, latency_max));
     end else begin
-      $display("FIGURE latency_cycles %0d", latency_min);
+      run_latency_min = (latency_min < run_latency_min) ? latency_min : run_latency_min;
+      run_latency_max = (latency_max > run_latency_max) ? latency_max : run_latency_max;
     end
-  endtask
+  endfunction
+
+  function automatic void latency_figure();
+    if (run_latency_max < 0) begin
+      return;
+    end
+    if (run_latency_min != run_latency_max) begin
+      $display("BENCH FAIL: latency %0d cycles in one test and %0d in another", run_latency_min,
+               run_latency_max);
+      run_errors++;
+    end else begin
+      $display("FIGURE latency_cycles %0d", run_latency_min);
+    end
+  endfunction
 
   // ==========================================================================
   // Runs
@@ -2389,11 +2478,161 @@ module dmu_top_tb;
     pix_reset_release();
   endtask
 
+  // Hsync windows from h' = 0 or 1, and vsync windows at V or one line after it, so that the
+  // cycle that takes a set shows whether its syncs come from that set
+  function automatic head_set_t sync_head(input int lines, input int hsync_start,
+                                          input int vsync_start, input int unsigned base);
+    head_set_t set;
+    set             = make_head(lines, 4, base, SYNC_PITCH, SYNC_WIDTH);
+    set.h_total     = 16'(SYNC_H_TOTAL);
+    set.hsync_start = 16'(hsync_start);
+    set.hsync_end   = 16'd3;
+    set.vsync_start = 16'(vsync_start);
+    set.vsync_end   = 16'(vsync_start + 1);
+    make_table(base, SYNC_PITCH, lines, SYNC_WIDTH);
+    return set;
+  endfunction
+
+  task automatic commit_head(input head_set_t head);
+    wait_line(1);
+    access_head(head, 1);
+    ring_wait_idle(20000);
+    wait_line(1);
+    ring_commit(1);
+    ring_wait_idle(5000);
+    wait_frames(2);
+  endtask
+
+  // Syncs at every edge from the cycle that takes a set on. The model locks at
+  // the release, so the take of the first start of vertical blanking after a
+  // pixel reset is checked as well as that of each commit.
+  task automatic run_sync_commit();
+    head_set_t head_a;
+    head_set_t head_b;
+    head_set_t head_c;
+    head_a = sync_head(16, 0, 16, 32'h00D0_0000);
+    head_b = sync_head(8, 1, 8, 32'h00D1_0000);
+    head_c = sync_head(16, 0, 17, 32'h00D2_0000);
+    slave.latency_min_ns = 20;
+    slave.latency_max_ns = 60;
+    control_shift        = 2;
+    lock_at_release      = 1;
+
+    // A at the release: hsync and vsync high from edge 20
+    bring_up(head_a);
+    wait_frames(1);
+
+    // At the take, A to B: hsync low, vsync high. B to C: hsync high, vsync
+    // low. C to A: both high.
+    commit_head(head_b);
+    commit_head(head_c);
+    commit_head(head_a);
+    check_status();
+
+    // A again after a pixel reset in blanking
+    wait_line(int'(head_a.v_active) + 1);
+    pulse_pix_reset(RESET_NS);
+    wait_lock();
+    wait_frames(1);
+    check_status();
+    if (commits_accepted != 4) begin
+      fail($sformatf("%0d commits accepted, expected 4", commits_accepted));
+    end
+  endtask
+
+  // Each try holds the beats of the fetch that starts at one start of
+  // vertical blanking, once its three bursts of row 0 have used up the FIFO's
+  // credit, and lets them go lead cycles before the generator's next start of
+  // vertical blanking, where that fetch is abandoned. At a lead of -16 its
+  // bursts are still outstanding at the port there, and at 40 slice 1's frame
+  // start word is in the FIFO. Leads 71 and 72 find that word on the spine,
+  // measured on the RTL, but only at some phases of clk_axi. A try is two
+  // frames, 10,666.6 clk_axi cycles, so each lead is tried three times at
+  // phases spread over the cycle. At these leads the credit also frees in time
+  // for a fourth burst, which starts slice 2's part of row 0. The frame
+  // between shows no correction, and the frame after must be corrected from
+  // the new fetch alone, its rows arriving well in time.
+  task automatic run_late_fetch();
+    head_set_t head;
+    int        leads [FETCH_TRIES];
+    leads = '{-16, 40, 71, 72, 71, 72, 71, 72};
+    head  = make_head(FETCH_LINES, FETCH_V_TOTAL - FETCH_LINES, 32'h00E0_0000, FETCH_PITCH,
+                      FETCH_WIDTH);
+    head.h_total = 16'(FETCH_H_TOTAL);
+    make_table(head.base, FETCH_PITCH, FETCH_LINES, FETCH_WIDTH);
+    slave.latency_min_ns = 40;
+    slave.latency_max_ns = 120;
+    control_shift        = 4;
+    bring_up(head);
+    wait_frames(1);
+    check_status();
+    /*verilator unroll_disable*/
+    for (int i = 0; i < FETCH_TRIES; i++) begin
+      abandoned_fetch_try(head, leads[i]);
+    end
+    wait_line(int'(head.v_active) + 1);
+    report_fetch_try();
+    check_status();
+  endtask
+
+  // Errors of the frame after the latest abandoned fetch
+  function automatic void report_fetch_try();
+    if (fetch_try_frame >= 0) begin
+      $display("bench: frame %0d after an abandoned fetch let go at lead %0d: %0d errors",
+               fetch_try_frame, fetch_try_lead, errors - fetch_try_errors);
+    end
+  endfunction
+
+  task automatic abandoned_fetch_try(input head_set_t head, input int lead);
+    int fetch;
+    int lines;
+    lines = int'(head.v_active);
+
+    // The next fetch is held with its bursts out
+    wait_line(1);
+    fetch                      = slave.fetch_id + 1;
+    slave.hold_until_ps[fetch] = HOLD_FOREVER;
+    wait_line(lines + 1);
+    rows_may_be_late = 1;
+    report_fetch_try();
+    if (slave.fetch_id != fetch || slave.outstanding != FETCH_BURSTS || slave.burst_started) begin
+      fail($sformatf("fetch %0d held with %0d bursts out, expected fetch %0d with %0d",
+                     slave.fetch_id, slave.outstanding, fetch, FETCH_BURSTS));
+    end
+
+    // Released lead cycles before the generator reaches h = 0, v = V
+    wait_line(lines - 1);
+    wait_frame_end(GENERATOR_LEAD + lead);
+    slave.hold_until_ps[fetch] = now_ps();
+
+    // The frame of the new fetch
+    wait_line(lines + 1);
+    rows_may_be_late = 0;
+    fetch_try_frame  = frame_count + 1;
+    fetch_try_lead   = lead;
+    fetch_try_errors = errors;
+  endtask
+
   // Every variable is set here, because a gate-level start fills them at random
   function automatic void initialize();
-    errors             = 0;
-    seed               = 1;
-    watchdog_ns        = 200000;
+    errors          = 0;
+    seed            = 1;
+    watchdog_ns     = 200000;
+    test_index      = 0;
+    test_open       = 0;
+    test_start_ns   = 0.0;
+    run_errors      = 0;
+    failed_tests    = "";
+    run_latency_min = 1 << 30;
+    run_latency_max = -1;
+    source_restart  = 0;
+    tests.delete();
+    clear_test();
+  endfunction
+
+  // State of one test as at time zero: models, scoreboards, expected queues
+  // and counters. Errors are kept, since a restart between tests counts them.
+  function automatic void clear_test();
     ring_committed     = 0;
     commit_held        = 0;
     commit_scheduled   = 0;
@@ -2403,6 +2642,7 @@ module dmu_top_tb;
     cycle              = 0;
     locked             = 0;
     lock_allowed       = 1;
+    lock_at_release    = 0;
     pix_in_reset       = 1;
     pix_reset_cycles   = 0;
     pix_release_cycle  = 0;
@@ -2418,6 +2658,9 @@ module dmu_top_tb;
     frame_active       = 0;
     loose_frames       = 0;
     rows_may_be_late   = 0;
+    fetch_try_frame    = -1;
+    fetch_try_lead     = 0;
+    fetch_try_errors   = 0;
     scramble_phase     = 0;
     frame_base         = 0;
     frame_fetch_en     = 0;
@@ -2466,19 +2709,37 @@ module dmu_top_tb;
       clear_counters(s);
     end
     clear_faults();
+    ring_requests.delete();
+    ring_flits.delete();
+    ring_answers.delete();
   endfunction
 
   // ==========================================================================
   // Main
   // ==========================================================================
 
+  // +test takes one test or a list separated by commas, run in order
+  function automatic void read_tests(input string list);
+    int first;
+    first = 0;
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        tests.push_back((i > first) ? list.substr(first, i - 1) : "");
+        first = i + 1;
+      end
+    end
+  endfunction
+
   initial begin
+    string list;
     initialize();
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("watchdog_ns=%d", watchdog_ns));
     void'($urandom(seed));
+    read_tests(list);
+    test_name       = tests[0];
     rst_pix_n       = 1;
     rst_axi_n       = 1;
     rst_ring_n      = 1;
@@ -2490,11 +2751,7 @@ module dmu_top_tb;
 
     // Watchdog
     fork
-      begin
-        #(watchdog_ns * 1.0);
-        fail($sformatf("watchdog after %0d ns in test %s", watchdog_ns, test_name));
-        finish_run();
-      end
+      watchdog();
     join_none
 
     // The resets fall before the first clock edge, so that the synchronizers clear at once. A
@@ -2506,6 +2763,24 @@ module dmu_top_tb;
     slave.checks_enabled = test_name != "resets";
     #0.95;
 
+    for (int i = 0; i < tests.size(); i++) begin
+      test_index = i;
+      test_name  = tests[i];
+      test_open  = 1;
+      if (i > 0) begin
+        test_start_ns = $realtime;
+        restart();
+      end
+      $display("bench: test %s starts at %0.3f ns", test_name, $realtime);
+      run_test();
+      finish_test(1);
+    end
+
+    latency_figure();
+    finish_run();
+  end
+
+  task automatic run_test();
     case (test_name)
       "workload":     run_workload();
       "latency":      run_latency();
@@ -2517,26 +2792,91 @@ module dmu_top_tb;
       "axi_reset":    run_axi_reset();
       "ring_reset":   run_ring_reset();
       "pix_reset":    run_pix_reset();
-      "resets":       run_resets();
+      "sync_commit":  run_sync_commit();
+      "late_fetch":   run_late_fetch();
+      "resets": begin
+        if (test_index == 0) begin
+          run_resets();
+        end else begin
+          fail("test resets starts from the random state of time zero, so it runs only first");
+        end
+      end
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
+  endtask
 
-    if (frames_shown > 0) begin
-      latency_figure();
-    end
+  // Between the tests of a run every domain is reset together and the bench
+  // goes back to time zero. The resets stay low into the next test, whose
+  // bring-up holds them for its own length again.
+  task automatic restart();
+    slave.reset_alongside = 1;
+    ring_reset_assert();
+    axi_reset_assert();
+    pix_reset_assert();
+
+    // Bench state while all three are held
+    clear_test();
+    slave.restart();
+    slave.ar_forbidden = 1;
+    source_scramble    = 0;
+    ring_scramble      = 0;
+    source_restart     = 1;
+    repeat (2) @(negedge clk_pix);
+    source_restart = 0;
+    #(RESET_NS);
+
+    // The next test draws from the seed as the first one did
+    void'($urandom(seed));
+  endtask
+
+  // One watchdog for each test, counted from its start
+  task automatic watchdog();
+    int index;
+    do begin
+      index = test_index;
+      #(test_start_ns + watchdog_ns - $realtime);
+    end while (test_index != index);
+    fail($sformatf("watchdog after %0d ns in test %s", watchdog_ns, test_name));
+    finish_test(0);
     finish_run();
-  end
+  endtask
 
-  function automatic void finish_run();
-    errors += slave.failures;
+  // Report of one test, with the fabric's failures folded into its errors
+  function automatic void finish_test(input bit completed);
+    if (!test_open) begin
+      return;
+    end
+    test_open = 0;
+    if (completed && frames_shown > 0) begin
+      check_latency();
+    end
+    errors        += slave.failures;
+    slave.failures = 0;
     $display("bench: test %s seed %0d, %0d frames, %0d pixels checked", test_name, seed,
              frames_shown, pixels_checked);
     $display("bench: %0d late rows, %0d error rows, %0d undecided", late_rows_seen, error_rows_seen,
              undecided_rows);
-    if (errors == 0) begin
+    if (errors > 0) begin
+      $display("BENCH FAIL: test %s: %0d errors", test_name, errors);
+      failed_tests = (failed_tests == "") ? test_name : {failed_tests, ", ", test_name};
+    end
+    run_errors += errors;
+    errors      = 0;
+  endfunction
+
+  // Verdict of the run. A test left unrun by the watchdog fails.
+  function automatic void finish_run();
+    for (int i = test_index + 1; i < tests.size(); i++) begin
+      $display("BENCH FAIL: test %s not run", tests[i]);
+      failed_tests = (failed_tests == "") ? tests[i] : {failed_tests, ", ", tests[i]};
+      run_errors++;
+    end
+    if (run_errors == 0) begin
       $display("BENCH PASS");
+    end else if (failed_tests == "") begin
+      $display("BENCH FAIL: %0d errors", run_errors);
     end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $display("BENCH FAIL: %0d errors, in %s", run_errors, failed_tests);
     end
     $finish;
   endfunction
