@@ -338,7 +338,7 @@ run R24 and the top of run R26 are the first signed-off levels after it.
        flip-flops.
      - major
      - The specification lists every chain with its length and load time
-       (section 2.2). The clk_axi chain, 4,450 flip-flops and 44.5 us a
+       (section 2.2). The clk_axi chain, 4,551 flip-flops and 45.5 us a
        load, is not split, since the top's scan ports are fixed by the
        interface.
      - check-scan on both levels' final netlists, slice R24 and top R26.

@@ -446,9 +446,9 @@ Chains                Level  Clock     Flip-flops       Run
 4s, 4s+1, 4s+2        slice  clk_pix   1,178, 1,178,    R08
                                        1,176
 4s+3                  slice  clk_ring  809              R08
-24                    top    clk_pix   1,351            R13
-25                    top    clk_axi   4,450            R13
-26                    top    clk_ring  411              R13
+24                    top    clk_pix   1,368            R45
+25                    top    clk_axi   4,551            R45
+26                    top    clk_ring  411              R45
 ====================  =====  ========  ===============  =====
 
 The stitch runs after global placement. It takes the flip-flops of one

@@ -88,9 +88,9 @@ hops pass between branches of the clock tree and need hold buffers. Clock
 gates are ICG cells behind dmu_clock_gate, with scan_en on the test enable.
 The reset ports must be held high through shift, since the reset
 synchronizers are on the chains and a low reset would clear every bit that
-passes them. The chains of both levels are given below (run R19). The
-slices' 24 chains are the top's chains 0 to 23, each between a pair of the
-top's scan ports.
+passes them. The chains of both levels are given below (slice run R19,
+top run R45). The slices' 24 chains are the top's chains 0 to 23, each
+between a pair of the top's scan ports.
 
 =======  =========  ========  ======================  ===================
 Level    Chains     Clock     Flip-flops a chain      Load at 100 MHz
@@ -98,8 +98,8 @@ Level    Chains     Clock     Flip-flops a chain      Load at 100 MHz
 slice    0 to 2     clk_pix   1,176 to 1,178          11.8 us
 slice    3          clk_ring  809                     8.1 us
 top      0 to 23    as slice  the slices' chains      11.8 us
-top      24         clk_pix   1,351                   13.5 us
-top      25         clk_axi   4,450                   44.5 us
+top      24         clk_pix   1,368                   13.7 us
+top      25         clk_axi   4,551                   45.5 us
 top      26         clk_ring  411                     4.1 us
 =======  =========  ========  ======================  ===================
 

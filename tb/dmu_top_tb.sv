@@ -53,8 +53,8 @@ module dmu_top_tb;
 
   localparam int TAKE_DEPTH = 4096;
 
-  // Late fetch tries. The stripes are narrow, so that the three bursts left
-  // of an abandoned fetch hold all of slice 4's part of row 0.
+  // Late fetch tries. The stripes are narrow, so that the three bursts of an
+  // abandoned fetch hold all of slice 4's part of row 0.
   localparam int     LATE_WIDTH    = 40;
   localparam int     LATE_LINES    = 8;
   localparam int     LATE_BLANKING = 8;
@@ -1936,10 +1936,10 @@ module dmu_top_tb;
   endfunction
 
   // Each try takes three frames. Fetch Z is held past the next start of
-  // vertical blanking, where it is abandoned with three bursts out. They give
-  // slice 4 one row, so its fill stands in slot 1. Fetch A is held until its
-  // frame start beat reaches slice 4 at about the next tg_eof, and fetch B
-  // runs at once. All rows of a try hold the try's own offset, so the frame
+  // vertical blanking, where it is abandoned with three bursts out, whose
+  // words the top drops. Fetch A is held until its frame start beat reaches
+  // slice 4 at about the next tg_eof, from whose edge on that beat carries no
+  // grid_sof, and fetch B runs at once. All rows of a try hold the try's own offset, so the frame
   // after B is fully corrected with it whichever rows fill the slots, and a
   // slot left from the try before holds another offset.
   task automatic late_frame_tries(input head_set_t head);
