@@ -276,8 +276,9 @@ filled is an ordinary beat. The fill uses the W of the set staged at tg_eof,
 because the next frame's rows arrive before its tg_sof.
 
 At the first request of line 8r, block row r uses the rows r and r+1 if both
-are complete and not in error. When a row counts as complete at that request
-is given in section 8. A row is judged in error once it has ended. Otherwise block row r shows zero correction, and
+are complete and not in error, and a row is judged in error once it has
+ended. When a row counts as complete at that request is given in section 8.
+Otherwise block row r shows zero correction, and
 LATE_ROWS or ERROR_ROWS counts it once (LATE_ROWS only with correct_en set
 and a frame start beat taken since the last tg_eof).
 
@@ -497,8 +498,10 @@ beat and the alignment for a sof pixel. If the head's ring domain holds a
 committed set and no commit is in progress, that start of vertical blanking
 takes it (6.4) and starts the first frame's fetch with it, so the first frame
 after reset is corrected. If the AXI side is still discarding the beats of
-the bursts outstanding at the reset then, the fetch starts only at a later
-start of vertical blanking, and the frames before it show zero correction. A commit in progress is taken at a later start of
+the bursts outstanding at the reset then, the fetch starts when the discard
+ends or at the first start of vertical blanking after that, and a frame
+without a fetch shows zero correction. A commit in progress is taken at a
+later start of
 vertical blanking, once pending, and the frames before it run on the
 defaults.
 
