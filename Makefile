@@ -100,7 +100,7 @@ gplace:    $(B)/4_1_gplace.odb $(B)/check.done
 place:     $(B)/4_place.odb
 cts:       $(B)/5_cts.odb
 route:     $(B)/6_route.odb
-eco:       $(B)/6_4_swap.odb
+eco:       $(ROUTED)
 finish:    $(B)/7_final.odb
 views:     $(SLICE)/dmu_slice.lef
 
@@ -216,7 +216,9 @@ $(B)/6_route.odb $(B)/6_route.spef &: $(B)/route.stamp
 ECO_LAST_dmu_slice := $(B)/6_2_eco.odb
 ECO_LAST_dmu_top   := $(B)/6_3_eco.odb
 export ECO_LAST    := $(ECO_LAST_$(LEVEL))
-export ROUTED      := $(B)/6_4_swap.odb
+ROUTED_dmu_slice := $(B)/6_4_swap.odb
+ROUTED_dmu_top   := $(B)/6_5_eco.odb
+export ROUTED    := $(ROUTED_$(LEVEL))
 
 $(B)/eco.stamp: $(B)/6_route.odb $(B)/6_route.spef $(SDC) flow/open.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_rc.tcl \
                 flow/clock_feed.tcl $(BLOCK_CLOCKS) \
@@ -258,6 +260,22 @@ $(B)/6_4_swap.odb: $(B)/swap.stamp
 	$(call time,eco_extract) env EXTRACT_DB=$(ECO_LAST) EXTRACT_SPEF=$(B)/6_4_swap_input.spef \
 	  $(OPENROAD) -log $(LOGS)/6_4_extract.log flow/extract.tcl
 	$(call time,eco_swap) $(OPENROAD) -log $(LOGS)/6_4_swap.log flow/eco_swap.tcl
+
+# Pins that the last round or the swap leaves over the slew limit get a buffer
+# on the swapped database at the top, which ECO round 4 routes. The slice's
+# sign-off reads no pin over the limit after its swap (run R45).
+$(B)/slew.stamp: $(B)/6_4_swap.odb $(B)/6_4_swap_input.spef $(SDC) flow/open.tcl flow/eco_slew.tcl \
+                 flow/eco_route.tcl flow/clock_rc.tcl $(BLOCK_CLOCKS) $(KIT)/kit.tcl $(KIT)/rc.tcl FORCE
+	$(call stamp,$(SETTINGS))
+
+$(B)/6_5_eco.odb: $(B)/slew.stamp
+	$(call time,eco_4) env ECO_ROUND=4 ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/6_5_eco.log flow/eco_slew.tcl
+	for attempt in 1 2 3; do \
+	  status=0; \
+	  $(call time,eco_route_4) env ECO_ROUND=4 ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/6_5_eco_route_$$attempt.log \
+	    flow/eco_route.tcl || status=$$?; \
+	  test $$status -eq 3 || break; \
+	done; test $$status -eq 0
 
 # ============================================================================
 # Finishing: fill, final database, netlist, parasitics, GDS
