@@ -217,7 +217,7 @@ ECO_LAST_dmu_slice := $(B)/6_2_eco.odb
 ECO_LAST_dmu_top   := $(B)/6_3_eco.odb
 export ECO_LAST    := $(ECO_LAST_$(LEVEL))
 ROUTED_dmu_slice := $(B)/6_4_swap.odb
-ROUTED_dmu_top   := $(B)/6_5_eco.odb
+ROUTED_dmu_top   := $(B)/6_6_eco.odb
 export ROUTED    := $(ROUTED_$(LEVEL))
 
 $(B)/eco.stamp: $(B)/6_route.odb $(B)/6_route.spef $(SDC) flow/open.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_rc.tcl \
@@ -231,14 +231,18 @@ ECO_ROUNDS_dmu_slice := 1
 ECO_ROUNDS_dmu_top   := 2
 ECO_ROUNDS           := $(ECO_ROUNDS_$(LEVEL))
 
-define eco_round
-	$(call time,eco_$(1)) env ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
+define eco_route_round
 	for attempt in 1 2 3; do \
 	  status=0; \
 	  $(call time,eco_route_$(1)) env ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/$(2)_route_$$attempt.log \
 	    flow/eco_route.tcl || status=$$?; \
 	  test $$status -eq 3 || break; \
 	done; test $$status -eq 0
+endef
+
+define eco_round
+	$(call time,eco_$(1)) env ECO_ROUND=$(1) ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/$(2).log flow/eco.tcl
+	$(call eco_route_round,$(1),$(2))
 endef
 
 ifeq ($(ECO_ROUNDS),2)
@@ -262,7 +266,8 @@ $(B)/6_4_swap.odb: $(B)/swap.stamp
 	$(call time,eco_swap) $(OPENROAD) -log $(LOGS)/6_4_swap.log flow/eco_swap.tcl
 
 # Pins that the last round or the swap leaves over the slew limit get a buffer
-# on the swapped database at the top, which ECO round 4 routes. The slice's
+# on the swapped database at the top, which ECO round 4 routes, and round 5
+# repairs hold after it. The slice's
 # sign-off reads no pin over the limit after its swap (run R45).
 $(B)/slew.stamp: $(B)/6_4_swap.odb $(B)/6_4_swap_input.spef $(SDC) flow/open.tcl flow/eco_slew.tcl \
                  flow/eco_route.tcl flow/clock_rc.tcl $(BLOCK_CLOCKS) $(KIT)/kit.tcl $(KIT)/rc.tcl FORCE
@@ -270,12 +275,19 @@ $(B)/slew.stamp: $(B)/6_4_swap.odb $(B)/6_4_swap_input.spef $(SDC) flow/open.tcl
 
 $(B)/6_5_eco.odb: $(B)/slew.stamp
 	$(call time,eco_4) env ECO_ROUND=4 ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/6_5_eco.log flow/eco_slew.tcl
-	for attempt in 1 2 3; do \
-	  status=0; \
-	  $(call time,eco_route_4) env ECO_ROUND=4 ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/6_5_eco_route_$$attempt.log \
-	    flow/eco_route.tcl || status=$$?; \
-	  test $$status -eq 3 || break; \
-	done; test $$status -eq 0
+	$(call eco_route_round,4,6_5_eco)
+
+# Hold is repaired again on the slew stage's extracted parasitics, since its
+# buffer on the clk_axi port moves the domain's mean arrival (flow/eco_hold.tcl)
+$(B)/hold.stamp: $(B)/6_5_eco.odb $(SDC) flow/open.tcl flow/extract.tcl flow/eco_hold.tcl \
+                 flow/eco_route.tcl flow/clock_rc.tcl $(BLOCK_CLOCKS) $(KIT)/kit.tcl $(KIT)/rc.tcl FORCE
+	$(call stamp,$(SETTINGS))
+
+$(B)/6_6_eco.odb: $(B)/hold.stamp
+	$(call time,eco_extract_4) env EXTRACT_DB=$(B)/6_5_eco.odb EXTRACT_SPEF=$(B)/6_5_eco.spef \
+	  $(OPENROAD) -log $(LOGS)/6_5_extract.log flow/extract.tcl
+	$(call time,eco_5) env ECO_ROUND=5 ECO_ROUNDS=$(ECO_ROUNDS) $(OPENROAD) -log $(LOGS)/6_6_eco.log flow/eco_hold.tcl
+	$(call eco_route_round,5,6_6_eco)
 
 # ============================================================================
 # Finishing: fill, final database, netlist, parasitics, GDS
