@@ -59,6 +59,9 @@ R41    dmu_top    8ef3a27*  route      +15.8      0           -8.3      0       
 R42    dmu_top    8ef3a27*  route      -43.4      -147.0      -11.9     0         n/a      160,388 (die)
 R43    dmu_top    8ef3a27*  route      +40.3      0           -8.1      0         n/a      160,388 (die)
 R44    dmu_top    8ef3a27*  ECO 1      +12.3      0           +2.0      n/a       0        160,388 (die)
+R45    dmu_slice  89bee66   sign-off   +24.7      0           +11.6     0         0        19,588 (die)
+R45    dmu_top    89bee66   sign-off   +19.5      0           +8.7      0         0        160,388 (die)
+R46    dmu_top    6a6e9df   sign-off   +19.5      0           +9.7      0         0        160,388 (die)
 =====  =========  ========  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -112,10 +115,18 @@ the route stage's global route and repair; their figures are the route
 stage's at global route, and none was routed.
 R44 is the first ECO round of R38's top with the ECO's slew margin kept off
 the critical crossings, routed and extracted, with no later stage run.
+R45 is one make signoff at commit 89bee66, whose RTL mends the syncs of the
+take cycle and the frame start of an abandoned fetch; its slice gave
+SIGNOFF PASS, and with --release, and its top failed sign-off's electrical
+check on two pins over the slew limit. R46 is R45's build carried on at the
+top through the slew stage and the hold round (commits f52715c and
+6a6e9df), by make, with sign-off, own checks and hand-off started by hand;
+its top gave SIGNOFF PASS with --record and with --release, and its slice
+is R45's. Both are recorded in R45_top_sync_and_fetch.rst.
 
 The pictures slice_place.png and top_place.png show the placed databases of
 R02 and R03, slice_final.png the signed-off slice of R27 and top_final.png
-(top_small.png at half size) the signed-off top of R27, both from the finishing stage's picture, scaled. Sign-off's
+(top_small.png at half size) the signed-off top of R46, both from the finishing stage's picture, scaled. Sign-off's
 timing, layout and deck groups on R06 pass but for electrical (4 SRAM data
 pins at 221 ps of slew against 200 ps), with 0.48% IR drop, 17.6 mW, and
 234 ps of clk_pix insertion at SS. They were made by flow/picture.tcl, for example::

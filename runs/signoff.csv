@@ -17,17 +17,17 @@ dmu_slice,timed_endpoints,18656
 dmu_slice,wire_length_um,199084
 dmu_top,bench_gpixel_per_s,5.184
 dmu_top,bench_latency_cycles,12
-dmu_top,cell_area_um2,4987.54
+dmu_top,cell_area_um2,5125.6
 dmu_top,core_area_um2,157660
 dmu_top,die_area_um2,160388
-dmu_top,excepted_endpoints,1428
+dmu_top,excepted_endpoints,1444
 dmu_top,exceptions,18
-dmu_top,hold_slack_ns,0.009946
+dmu_top,hold_slack_ns,0.009692
 dmu_top,latency_spread_cycles,0
 dmu_top,max_delays_ns,12.4074
 dmu_top,period_ns,1.1574
-dmu_top,power_mw,109.372
-dmu_top,setup_slack_ns,0.016113
-dmu_top,synth_cells,14685
-dmu_top,timed_endpoints,27107
-dmu_top,wire_length_um,467338
+dmu_top,power_mw,109.397
+dmu_top,setup_slack_ns,0.0195
+dmu_top,synth_cells,15091
+dmu_top,timed_endpoints,27579
+dmu_top,wire_length_um,484676

@@ -10,53 +10,73 @@ AXI4 read master and distributes it to the slices, paces them with the panel
 timing generator, and heads the configuration ring. The design is
 implemented on ASAP7 with the project's own OpenROAD flow.
 
-![Routed top: six slices about the spine (run R27)](runs/top_small.png)
+![Routed top: six slices about the spine (run R46)](runs/top_small.png)
 
 ## Status
 
-Release 1.1 (run R40, commit 972656c) signs off both levels. One `make
-signoff` from an empty build folder gave SIGNOFF PASS at the slice and at
-the top, and `signoff run --release` passed on each level's build. The
-slice has setup +24.7 ps at SS and hold +11.6 ps at FF. The top has setup
-+16.1 ps at SS and hold +9.9 ps at FF, after the new last ECO step that
-swaps the cells of paths under 10 ps of setup for their SLVT twins
-(three repeaters on the crossing of pix_in_sof[2] into stripe 2). Flat
-timing across both levels' netlists passes in func and shift at SS and FF,
-with setup +5.9 ps at SS (stripe 2 in) and hold +9.8 ps at FF.
-The record is runs/R40_release_1_1.rst.
+The RTL of commit 89bee66 is signed off at both levels, built by runs R45
+and R46 with the flow as of commit 6a6e9df. It mends two defects of release 1.1's top: the syncs of the
+cycle that takes a commit now follow the committed set, and the words of
+an abandoned fetch no longer give a frame start (the top bench's tests
+sync_commit and late_fetch fail on release 1.1's RTL and pass on it). R45
+is one `make signoff` at 89bee66: the slice gave SIGNOFF PASS, repeating
+release 1.1's slice figure for figure, and the top failed sign-off's
+electrical check on two pins over the slew limit after the second ECO
+round. R46 carries R45's top through two new rounds, the slew stage and
+the hold round (commits f52715c and 6a6e9df), and gave SIGNOFF PASS at the
+top in a run with `--record`, with setup +19.5 ps at SS and hold +11.2 ps
+at SS and +9.7 ps at FF. `signoff run --release` passed on the slice and
+on the top, with the top's recorded figures renewed by R46's run with
+`--record`. Flat timing across both levels' netlists passes in func and shift at SS and FF, with setup +20.1 ps at SS
+and hold +9.3 ps at FF. The record is runs/R45_top_sync_and_fetch.rst.
 
 What is not closed:
 
 - The RC fit misses its path limit at both levels after three attempts
   (`runs/R34_rc_attempts.rst`). Both levels estimate wires with the
   values fitted on the routed slice (run R17). The best figures are the
-  slice of R36, R38 and R40, +4.60% of wire capacitance with 67 of the
-  1,000 worst paths over 5%, and the top of R33, -0.37% with 329 paths
-  over (R40: -0.52%, 347). The decomposition of run R31 (`make
+  slice of R36, R38, R40 and R45, +4.60% of wire capacitance with 67 of
+  the 1,000 worst paths over 5%, and the top of R33, -0.37% with 329 paths
+  over (R46: -1.00%, 338). The decomposition of run R31 (`make
   rc-decomposition`) names the causes: the estimate's M2 stubs from every
   pin to its gcell centre, port nets in sparse surroundings at the slice,
   and at the top the pixel crossings in the slices' M6 bands, which read
   0.105 fF/um alone and 0.24 to 0.26 fF/um with neighbours on both sides.
-- The top's stage margin misses after three attempts
-  (`runs/R41_top_tree_stage.rst`): the tree stage reads -18.2 ps and the
-  routed, extracted top +66.5 ps, 84.7 ps apart against 25 ps, since the
-  route stage's repair on the global route gains 50 to 66 ps on the pixel
-  crossings over the tree stage's placement estimate. Each change that
-  brought the tree stage's view nearer the route's lowered the route
-  stage's own slack. The slice passes at 24.1 ps.
-- Both misses stand in `signoff/pending`, and `make signoff` ends with them
-  as failed own checks.
+  It stands in `signoff/pending`, and `make signoff` ends with it as a
+  failed own check.
+- The top's stage margin passes in R45 (10.4 ps: tree stage -18.2 ps,
+  routed and extracted -7.8 ps), where it missed in R38 and R40 (84.7 ps)
+  after three attempts (`runs/R41_top_tree_stage.rst`). No change to the
+  tree stage made it pass: the mended RTL's route stage reads 74 ps less
+  than R40's, on scan_in[20] into stripe 5 rather than the pixel
+  crossings, so the margin is met from the other side and may miss again
+  with another route stage.
+- `make signoff` as committed has not been run from an empty build folder
+  in one piece: R45 ran it at 89bee66, and R46 ran the two new top rounds,
+  finishing, sign-off and own checks by hand on R45's build.
 - Mutants 24 and 30 of the slice's draw, and 91 and 107 of its control
   draw, still count as survivors in sign-off, which only its own proofs
   can change. `make check-mutants-slice` proves 24 and 30 equal to the
   original, and 91 and 107 equal wherever the interface defines
   pix_out_data (pix_out_valid high), each under assumptions from the
   interface and the specification (R30, R37).
+- The top's draw leaves survivors 1, 10, 24 and 27, and 98 of its control
+  draw. `make check-mutants` proves 1, 24 and 27 equal to the original
+  (R16). 98 has been open since R04. 10 (dmu_grid_fill's '!frame_end'
+  stuck at 1) survives again since the fetch mend: its case, a frame
+  start beat taken at a slice in the cycle of tg_eof, is no longer
+  reachable from the top's ports by reasoning alone (an earlier fetch's
+  frame start is suppressed at the links and no word of a new fetch
+  reaches a link within two cycles of the start of vertical blanking);
+  no proof of it has been made.
+- Design review finding R6-3 stays open: after a pixel reset with three
+  bursts outstanding at 3 us of read latency, the discard of their beats
+  outlasts the first start of vertical blanking and the first fetch
+  starts for the third frame after the reset (the Interface, section 7.2,
+  states the outcome).
 
-Since the release, the ECO's slew repair keeps its 25 ps margin off the
-top's nets on setup paths within 100 ps (commit f5cdac8). Its first round
-on R38's top kept the crossing of pix_in_sof[2] at +71.2 ps where R38's
-read +20.7 ps (R44). No full run has been made with it.
+The ECO's slew repair that keeps its 25 ps margin off the top's nets on
+setup paths within 100 ps (commit f5cdac8, R44) is in R45's flow.
 
 ## Release 1.1
 
@@ -65,17 +85,17 @@ Release 1.1 is the design of commit 972656c as built by run R40, one
 in it and `signoff run --release` passed on each level's build, from a
 checkout of the same commit. The slice's recorded figures equal R40's,
 and the top's rows of `runs/signoff.csv` were renewed with `--record` on
-R39's top, whose figures R40 repeats to the last digit. The open items
-above stand with the release, and the hand-off views are built as for
-release 1.0 below.
+R39's top, whose figures R40 repeats to the last digit. The RC fit's path
+limit and the top's stage margin stood open with the release, and the
+hand-off views are built as for release 1.0 below. R46's hand-off views
+of the top were written the same way.
 
 ## Release 1.0
 
 Release 1.0 is the design of commit c91eb12 as built by run R27, one
 `make signoff` from an empty build folder. Both levels gave SIGNOFF PASS
 in it and again with `--record`, and `signoff run --release` passed on the
-slice and on the top, on R27's build at commit dc9c2ce. The open items above stand with the
-release. `make signoff` also builds the hand-off views of both levels under
+slice and on the top, on R27's build at commit dc9c2ce. `make signoff` also builds the hand-off views of both levels under
 `build/handoff/LEVEL` (`make handoff LEVEL=...` alone):
 
 | View | Files |
@@ -102,33 +122,32 @@ that respect.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Pixel clock | 864 MHz (1.1574 ns) | both levels signed off at 1.1574 ns | R27, c91eb12 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +24.7 ps (+148.5 ps TT, +204.5 ps FF); top +16.1 ps (+146.0 ps TT, +251.8 ps FF); release 1.0: slice +10.3 ps, top +22.7 ps (R27, c91eb12) | R40, 972656c |
-| Hold at SS and FF, 8 ps | >= 0 | slice +31.3 ps SS, +22.3 ps TT, +11.6 ps FF; top +12.5 ps SS, +15.4 ps TT, +9.9 ps FF; release 1.0: slice +11.1 ps FF, top +10.1 ps FF (R27, c91eb12) | R40, 972656c |
-| Setup, current flow | WNS >= 0 | ECO's slew margin off the critical crossings: first ECO round of R38's top, worst +12.3 ps (R38 +13.2 ps), crossing of pix_in_sof[2] +71.2 ps (R38 +20.7 ps); later stages not run | R44, f5cdac8 on R38's routed top |
-| Slew and capacitance | within Liberty and 200 ps | no pin over at either level (sign-off's electrical check); release 1.0: worst slew 155.2 ps (slice) and 172.3 ps (top) at SS (R27, c91eb12) | R40, 972656c |
-| Throughput, top | >= 5.18 Gpixel/s | 5.184 Gpixel/s | top bench in R27's sign-off, c91eb12 |
-| Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | slice bench in R27's sign-off, c91eb12 |
-| Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R27, c91eb12 |
-| SLVT share | <= 32% of cells | slice 16.02% routed; top 5.54% routed (check-slvt) | R40, 972656c |
+| Pixel clock | 864 MHz (1.1574 ns) | both levels signed off at 1.1574 ns | R45 slice, R46 top, 6a6e9df |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +24.7 ps (+148.5 ps TT, +204.5 ps FF); top +19.5 ps (+149.3 ps TT, +252.3 ps FF); release 1.1: top +16.1 ps (R40, 972656c); release 1.0: slice +10.3 ps, top +22.7 ps (R27, c91eb12) | R45 slice, R46 top, 6a6e9df |
+| Hold at SS and FF, 8 ps | >= 0 | slice +31.3 ps SS, +22.3 ps TT, +11.6 ps FF; top +11.2 ps SS, +12.7 ps TT, +9.7 ps FF; release 1.1: top +12.5, +15.4, +9.9 ps (R40, 972656c); release 1.0: slice +11.1 ps FF, top +10.1 ps FF (R27, c91eb12) | R45 slice, R46 top, 6a6e9df |
+| Slew and capacitance | within Liberty and 200 ps | no pin over at either level (sign-off's electrical check); worst slew 152.1 ps (slice) and 198.2 ps (top, wire12078/A) at SS; R45's top before the slew stage: 2 pins over, 236.5 and 213.5 ps | R45 slice, R46 top, 6a6e9df |
+| Throughput, top | >= 5.18 Gpixel/s | 5.184 Gpixel/s | top bench in R46's sign-off, 6a6e9df |
+| Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | slice bench in R45's sign-off, 89bee66 |
+| Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R45 slice, R46 top, 6a6e9df |
+| SLVT share | <= 32% of cells | slice 16.02% routed; top 5.74% routed (check-slvt) | R45 slice, R46 top, 6a6e9df |
 | Slice utilization | 52% | 52% placed, 56.1% routed with the tree and hold buffers | R08 |
 | Slice aspect | about 1.6 | 1.600 | R08 |
 | Slice free M6 | a third of the tracks | 936 of 2,768 tracks (33.8%) in 24 bands | R02 |
 | Slice cells | 25,000 planned, 29,000 after sizing | 26,227 logic cells, 33,945 placed with buffers | R19, 2b238a8 |
-| Design cells | about 164,000 | 171,218 logic cells at both levels (sign-off count) | R09, fc69919 |
-| Top cells of its own | 14,000 planned | 13,856 logic cells | R26, a58b78f |
+| Design cells | about 164,000 | 171,571 logic cells at both levels (sign-off count) | R46, 6a6e9df |
+| Top cells of its own | 14,000 planned | 14,209 logic cells (the FIFO entry grew from 80 to 85 bits) | R46, 6a6e9df |
 | Top channels | <= 12 um | 12 um, spine 60.456 um, die 382.752 x 419.04 um | R10, b978885 |
-| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.39%; top 1.62% worst rail with the slices' power | R40, 972656c |
-| Power | estimate | slice 17.48 mW; top with six slices 109.37 mW | R40, 972656c |
+| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.39%; top 1.62% worst rail with the slices' power | R45 slice, R46 top, 6a6e9df |
+| Power | estimate | slice 17.48 mW; top with six slices 109.40 mW | R45 slice, R46 top, 6a6e9df |
 | Slice clock insertion | <= 200 ps at SS (plan) | 196.1 ps | R27, c91eb12 |
-| Clock slew at TT | <= 60 ps | slice 38.2 ps; top 37.8 ps, no pin over at any corner | R27, c91eb12 |
-| Port register skew, clk_pix | <= 57.9 ps | slice 32.6 ps; top 40.7 ps (sign-off's port_skew figure) | R40, 972656c |
-| RC fit | within 5% of OpenRCX | slice: wire capacitance +4.60%, 67 of the 1,000 worst paths over 5% (port and scan paths); top with the slice's values: -0.52%, 347 paths over 5% (pixel crossings), best -0.37%, 329 paths (R33, 90a96c2); three attempts recorded | R40, 972656c |
+| Clock slew at TT | <= 60 ps | slice 21.8 ps; top 33.0 ps, no pin over at any corner | R45 slice, R46 top, 6a6e9df |
+| Port register skew, clk_pix | <= 57.9 ps | slice 32.6 ps; top 19.2 ps at SS (sign-off's port_skew items) | R45 slice, R46 top, 6a6e9df |
+| RC fit | within 5% of OpenRCX | slice: wire capacitance +4.60%, 67 of the 1,000 worst paths over 5% (port and scan paths); top with the slice's values: -1.00%, 338 paths over 5% (pixel crossings), best -0.37%, 329 paths (R33, 90a96c2); three attempts recorded | R45 slice, R46 top, 6a6e9df |
 | RC fit, release 1.0 | within 5% of OpenRCX | slice +2.06%, 117 paths over 5%; top on its own fit from R14 +12.76%, 296 paths over 5% | R27, c91eb12 |
-| Post-CTS correlation | within 25 ps | slice 24.1 ps, pass; top 84.7 ps, fail (tree stage -18.2 ps, routed +66.5 ps), three attempts recorded (R41 to R43); release 1.0: slice 16.7 ps, top 7.0 ps (R27, c91eb12) | R40, 972656c |
-| Flat timing across the hierarchy | no negative slack | func and shift: setup +5.9 ps at SS (func, stripe 2 in), +513.0 ps (shift), hold +12.5 ps at SS and +9.8 ps at FF; stripe 0 out +122.6 ps (DR-12) | R40, 972656c |
-| DRC and LVS | clean | slice drc (44 sampled windows of 216) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R40, 972656c |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels from one clean `make signoff`, and with --release (R40, release 1.1); the same for release 1.0 (R27, c91eb12) and again at 34aef86 (R29) | R40, 972656c |
+| Post-CTS correlation | within 25 ps | slice 24.1 ps, pass; top 10.4 ps, pass (tree stage -18.2 ps, routed -7.8 ps); release 1.1: top 84.7 ps, fail (R40, 972656c); release 1.0: slice 16.7 ps, top 7.0 ps (R27, c91eb12) | R45, 89bee66 |
+| Flat timing across the hierarchy | no negative slack | func and shift: setup +20.1 ps at SS (func), +562.4 ps (shift), hold +11.2 ps at SS and +9.3 ps at FF; stripe 0 out +105.4 ps (DR-12) | R46, 6a6e9df |
+| DRC and LVS | clean | slice drc (44 sampled windows of 216) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R45 slice, R46 top, 6a6e9df |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in R45's `make signoff` and with --release; top: SIGNOFF PASS in R46 with --record and with --release; release 1.1 from one clean `make signoff` and with --release (R40, 972656c), release 1.0 the same (R27, c91eb12) | R45 slice, R46 top, 6a6e9df |
 
 ## Test command
 
@@ -154,7 +173,12 @@ top it first moves the port registers to the registers' mean and pads the
 slices' clock pins to it, and pads a slice's pin once more where its inputs
 still miss setup and its outputs allow. A last step then extracts the
 routed database and swaps the cells of paths under 10 ps of setup for
-their SLVT twins, which keep their footprint and wires. The top
+their SLVT twins, which keep their footprint and wires. At the top two
+more rounds follow: the slew stage (`flow/eco_slew.tcl`) gives each net
+with a pin over the slew limit a buffer, beside the port for a port's net
+and halfway to the loads otherwise, and the hold round
+(`flow/eco_hold.tcl`) repairs hold again on its extracted parasitics, each
+routing its changed nets. The top
 brings the slice up to date first unless `SLICE_AS_BUILT=1`. `make signoff`
 rebuilds both levels to GDS and runs the sign-off command and the own checks
 on each, the slice's beside the top's flow once the slice's views exist
