@@ -146,6 +146,12 @@ top's registers' mean arrival on the route of run R14 at 583.1, 433.8 and
 350.8 ps for clk_pix at SS, TT and FF, 372.9, 290.7 and 245.5 ps for
 clk_axi, and 445.3, 332.8 and 270.0 ps for clk_ring.
 
+The clk_axi port of the top drives a single BUFx16f_ASAP7_75t_L beside the
+port, which feeds both the slices' branch of the tree and the delay chain
+of the top's own registers (run R46). Without it the port's net ran
+125 um to the slices' branch and read 214 ps of slew at SS with the
+constraints' BUFx4_ASAP7_75t_L driving the port.
+
 3.2 clk_pix at the slice pins
 -----------------------------
 
