@@ -6,14 +6,18 @@
 # on bad inputs, which must fail. Mutant 1 of the top also needs the timing
 # generator's request runs, which its proof assumes. The slice's draw is
 # numbered apart from the top's. Slice mutants 91 and 107 are proved equal
-# only where pix_out_valid is high, so the command still counts them.
+# only where pix_out_valid is high, so the command still counts them. Top
+# mutant 10 is proved equal at the grid fill only outside one case, a frame
+# start beat taken with fill_slot at 1 in the cycle of frame_end. That the
+# top never delivers this case is not proved, so it stays a survivor.
 MUTANT_OUT  ?= $(BUILD_ROOT)/mutants
 MUTANT_JOBS ?= 3
 
 MUTANT_PROOFS_1  := dmu_line_error dmu_timing_gen
 MUTANT_PROOFS_24 := dmu_slice_regs
 MUTANT_PROOFS_27 := dmu_dither
-MUTANT_CHECKS    := check-mutant-1 check-mutant-24 check-mutant-27
+MUTANT_PROOFS_10 := dmu_grid_fill_frame
+MUTANT_CHECKS    := check-mutant-1 check-mutant-10 check-mutant-24 check-mutant-27
 
 SLICE_MUTANT_PROOFS_24  := dmu_plane_select
 SLICE_MUTANT_PROOFS_30  := dmu_grid_fill
