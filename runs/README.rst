@@ -62,6 +62,8 @@ R44    dmu_top    8ef3a27*  ECO 1      +12.3      0           +2.0      n/a     
 R45    dmu_slice  89bee66   sign-off   +24.7      0           +11.6     0         0        19,588 (die)
 R45    dmu_top    89bee66   sign-off   +19.5      0           +8.7      0         0        160,388 (die)
 R46    dmu_top    6a6e9df   sign-off   +19.5      0           +9.7      0         0        160,388 (die)
+R47    dmu_slice  29191dd   sign-off   +24.7      0           +11.6     0         0        19,588 (die)
+R47    dmu_top    29191dd   route      -7.8       -7.8        -7.3      0         0        160,388 (die)
 =====  =========  ========  =========  =========  ==========  ========  ========  =======  ==============
 
 A commit marked * ran with uncommitted changes to its scripts, which its
@@ -123,6 +125,10 @@ top through the slew stage and the hold round (commits f52715c and
 6a6e9df), by make, with sign-off, own checks and hand-off started by hand;
 its top gave SIGNOFF PASS with --record and with --release, and its slice
 is R45's. Both are recorded in R45_top_sync_and_fetch.rst.
+R47 is one make signoff at 29191dd from an empty build folder on a new
+machine, stopped in the top's first ECO round: its slice repeated R45's
+sign-off figures, and its top R45's tree and route stages. Its record,
+R47_clean_rebuild.rst, also holds the partial proof of the top's mutant 10.
 
 The pictures slice_place.png and top_place.png show the placed databases of
 R02 and R03, slice_final.png the signed-off slice of R27 and top_final.png

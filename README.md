@@ -53,7 +53,9 @@ What is not closed:
   with another route stage.
 - `make signoff` as committed has not been run from an empty build folder
   in one piece: R45 ran it at 89bee66, and R46 ran the two new top rounds,
-  finishing, sign-off and own checks by hand on R45's build.
+  finishing, sign-off and own checks by hand on R45's build. R47 ran it at
+  29191dd and was stopped in the top's first ECO round; its slice gave
+  R45's sign-off figures, and its top R45's tree and route stages.
 - Mutants 24 and 30 of the slice's draw, and 91 and 107 of its control
   draw, still count as survivors in sign-off, which only its own proofs
   can change. `make check-mutants-slice` proves 24 and 30 equal to the
@@ -63,12 +65,15 @@ What is not closed:
 - The top's draw leaves survivors 1, 10, 24 and 27, and 98 of its control
   draw. `make check-mutants` proves 1, 24 and 27 equal to the original
   (R16). 98 has been open since R04. 10 (dmu_grid_fill's '!frame_end'
-  stuck at 1) survives again since the fetch mend: its case, a frame
-  start beat taken at a slice in the cycle of tg_eof, is no longer
-  reachable from the top's ports by reasoning alone (an earlier fetch's
-  frame start is suppressed at the links and no word of a new fetch
-  reaches a link within two cycles of the start of vertical blanking);
-  no proof of it has been made.
+  stuck at 1 in bit 0 of cur_slot, slice 4) is proved equal at the fill
+  except for a frame start beat taken with fill_slot at 1 in the cycle of
+  frame_end (R47). That the top never delivers such a beat rests on
+  reasoning. No word of a new fetch reaches a link within two cycles of
+  the start of vertical blanking. An earlier fetch's frame start is
+  suppressed at the links by a one-bit toggle, which serves only because
+  that fetch's words leave the FIFO and the spine well within a frame,
+  ahead of every word of the new fetch. A proof of the case on the top
+  with abc pdr ran two hours undecided.
 - Design review finding R6-3 stays open: after a pixel reset with three
   bursts outstanding at 3 us of read latency, the discard of their beats
   outlasts the first start of vertical blanking and the first fetch
