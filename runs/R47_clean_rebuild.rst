@@ -9,7 +9,7 @@ Run R47 is one `make signoff` (THREADS=8, SIGNOFF_THREADS=8,
 SLICE_SIGNOFF_THREADS=6, the Makefile's defaults) started from an empty
 build folder on a new machine, in a clean clone of commit 29191dd, whose
 flow holds the slew stage and the hold round that R46 ran by hand on R45's
-build. It was started at 20:54 and stopped at 02:00 of the next day with
+build. It was started at 20:54 and stopped at 01:48 of the next day with
 the top in the detailed routing of ECO round 1, so it does not settle
 whether the committed flow gives R46's top in one piece. Beside it ran the
 CI script twice (38 and 44 min, 9 passed each) and the proofs of mutant 10
@@ -104,6 +104,6 @@ What was not run
 ----------------
 
 - The top's later stages, its sign-off, own checks and hand-off: the run
-  was stopped at 02:00, in ECO round 1's detailed routing, to keep within
+  was stopped at 01:48, in ECO round 1's detailed routing, to keep within
   the time available.
 - The proof of the top's side of mutant 10 did not decide.
