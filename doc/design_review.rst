@@ -303,7 +303,8 @@ The scan order by clock net (section 2.2 of the specification), with the
 clock structure and the spine placement that it sits in, was reviewed from
 the statement of work and the specification alone, by a reader who had not
 worked on the design. Each finding came with a failing case. The slice of
-run R24 and the top of run R26 are the first signed-off levels after it.
+run R24 and the top of run R26 are the first levels after it to give
+SIGNOFF PASS.
 
 .. list-table::
    :header-rows: 1

@@ -18,13 +18,16 @@ The AXI, ring, scan, clock and reset ports lie in the middle of the west
 edge, where the spine meets it. The ports and their functions are given in
 the CONON-DMU Interface, section 1.
 
-The slice is signed off. The sign-off command gave SIGNOFF PASS on the
-routed slice of run R08 in both modes. The top is routed to GDS in run R13
-but is not signed off, and its open items are listed in section 10.1. The
-top's figures in this document are therefore not final. They are those of
-run R13 unless stated otherwise. Run R14 rebuilt the top with a
-new power grid (section 6.1), and its route, signed off without its ECO,
-is given where it measured a figure.
+The design of commit 89bee66 is not signed off: the RC fit misses its path
+limit at both levels, and no one ``make signoff`` has yet passed at the
+top. The sign-off command gave SIGNOFF PASS, also with ``--release``, on the
+slice of run R45 and on the top of run R46, which was finished by hand on
+R45's build. These two levels are the delivered layout.
+
+Every measured figure in these notes names the run that it comes from.
+Figures of runs before R45 at the slice, and before R46 at the top, were
+measured on earlier builds of that level and were not measured again on
+the delivered layout.
 
 2 Views and corners
 ===================
@@ -100,18 +103,15 @@ otherwise. The sessions read the kit's flip-flop libraries with the arc of
 an open clock gate unconditioned (flow/clock_gates.py), since with the
 kit's own libraries OpenSTA passes no edge through a gate whose test enable
 is held at 1, and shift would take its means from the free registers
-alone. A slice file of func at slow whose clk_pix budgets were moved to
-another register's clock pin was seen to fail that reading: 390 of its
-lines differed, the first an input path at 550.5 ps of setup slack where
-the level's own constraints gave 538.8 ps.
+alone. A slice file of func at slow, written on run R27's build, whose
+clk_pix budgets were moved to another register's clock pin was seen to
+fail that reading: 390 of its lines differed, the first an input path at
+550.5 ps of setup slack where the level's own constraints gave 538.8 ps.
 
-Both levels' views and hand-off files were written by run R27 (``make
-signoff`` at commit c91eb12), and again by run R29 (commit 34aef86), whose
-final netlists are R27's byte for byte. The per-corner constraint files
-were first written by R29's make signoff: at the top they read
-setup +22.7, +151.0 and +228.3 ps and hold +18.2, +17.8 and +10.1 ps at
-slow, typical and fast in func, sign-off's figures, and the slice's read
-sign-off's +10.3, +141.0 and +199.1 ps and +36.1, +21.4 and +11.1 ps.
+The hand-off files of the delivered layout were written by run R45 for the
+slice, in its ``make signoff``, and by run R46 for the top. The top's
+files timed the level as its own constraints do, in both modes at the
+three corners.
 
 3 Clocks
 ========
@@ -148,9 +148,9 @@ clk_axi, and 445.3, 332.8 and 270.0 ps for clk_ring.
 
 The clk_axi port of the top drives a single BUFx16f_ASAP7_75t_L beside the
 port, which feeds both the slices' branch of the tree and the delay chain
-of the top's own registers (run R46). Without it the port's net ran
-125 um to the slices' branch and read 214 ps of slew at SS with the
-constraints' BUFx4_ASAP7_75t_L driving the port.
+of the top's own registers (run R46). Without it, in run R45, the port's
+net ran 125 um to the slices' branch and read 214 ps of slew at SS with
+the constraints' BUFx4_ASAP7_75t_L driving the port.
 
 3.2 clk_pix at the slice pins
 -----------------------------
@@ -164,12 +164,13 @@ estimate of the clock wires, and the ECO pads each slice's clock pin again
 with BUFx2 cells on the extracted parasitics. The target is the top
 registers' mean less the slice's insertion from its slow view.
 
-In the signed-off top of run R27 the top's registers' mean at SS was
-547.3 ps on the routed database, so the target was 371.2 ps with a slice
-insertion of 176.1 ps from the slice's slow view. The arrivals at the
-slices' clock pins are listed below: as routed, after the first ECO round's
-pads, and on the first round's extracted parasitics, against which the
-second round's target was 369.5 ps, with the ECO pads that each pin gained.
+In the top of run R27, which gave SIGNOFF PASS, the top's registers' mean
+at SS was 547.3 ps on the routed database, so the target was 371.2 ps with
+a slice insertion of 176.1 ps from the slice's slow view. The arrivals at
+the slices' clock pins are listed below: as routed, after the first ECO
+round's pads, and on the first round's extracted parasitics, against which
+the second round's target was 369.5 ps, with the ECO pads that each pin
+gained.
 
 ===========  ==========  ============  ===========  ===========
 Slice pin    Routed      After pads    Final        ECO pads
@@ -310,21 +311,20 @@ VSS   M9     24.2 + 50i, i = 0 to 7      25 + 50j, j = 0 to 7      64
 
 The top routes signals on M2 to M7, clocks on M4 to M7 and its supply on
 M1 to M9. M8 and M9 carry the supply grid alone, over the whole die. The
-grid above M6 is listed below in um, as built in run R13 and as changed for
-run R14. R14 adds a VDD strap on M8 under each row of feed points, with VSS
-midway between.
+grid above M6 is listed below in um. A VDD strap on M8 lies under each row
+of feed points, with VSS midway between.
 
-=====  ==========  ===================================  ========================================
-Layer  Direction   Run R13                              Run R14
-=====  ==========  ===================================  ========================================
-M7     vertical    0.544 wide, 0.256 apart, 10.8 pitch  as in R13
-M8     horizontal  1.6 wide, 1.6 apart, 25.0 pitch      2.0 wide, 4.25 apart, 12.5 pitch
-M9     vertical    1.6 wide, 23.4 apart, 50.0 pitch     2.0 wide, 23.0 apart, 50.0 pitch
-=====  ==========  ===================================  ========================================
+=====  ==========  ========================================
+Layer  Direction   Straps
+=====  ==========  ========================================
+M7     vertical    0.544 wide, 0.256 apart, 10.8 pitch
+M8     horizontal  2.0 wide, 4.25 apart, 12.5 pitch
+M9     vertical    2.0 wide, 23.0 apart, 50.0 pitch
+=====  ==========  ========================================
 
-In both runs the M9 straps of each rail lie 50 um apart under its feed
-points. The M7 straps join the slices' M6 supply pins. The top's M5 and M6
-straps lie only in the spine, the channels and the edge strips.
+The M9 straps of each rail lie 50 um apart under its feed points. The M7
+straps join the slices' M6 supply pins. The top's M5 and M6 straps lie
+only in the spine, the channels and the edge strips.
 
 6.2 Power and IR drop
 ---------------------
@@ -338,11 +338,8 @@ listed below.
 ==========================================  ======  ===============================  =====
 Share                                       Limit   Measured                         Run
 ==========================================  ======  ===============================  =====
-Slice                                       1%      0.64%                            R08
-Top, with the slices' power                 2%      2.50% on VDD, 2.25% on VSS       R13
-Top, R14's grid on R13's placement          2%      1.13% and 1.54% on the two       R13
-                                                    rails                            (placed)
-Top, routed with R14's grid                 2%      1.14% on VDD, 1.61% on VSS       R14
+Slice                                       1%      0.39%                            R45
+Top, with the slices' power                 2%      1.62% on the worst rail          R46
 ==========================================  ======  ===============================  =====
 
 The power figures are listed below. The SRAMs are counted at the
@@ -358,10 +355,8 @@ fakeram_256x128, each                       2.0 mW        stated
 fakeram_256x64, each                        1.2 mW        stated
 SRAMs of one slice                          8.4 mW        stated
 SRAMs of six slices                         50.4 mW       stated
-Slice                                       17.4 mW       run R08
-Top's logic alone                           4.05 mW       run R10
-Six slices in the top, TT                   104.7 mW      run R13
-Top in all, TT                              109.5 mW      run R13
+Slice                                       17.48 mW      run R45
+Top in all, with six slices                 109.40 mW     run R46
 ==========================================  ============  ==========
 
 The run records do not state the switching activity on which the power
@@ -407,7 +402,7 @@ east   pix_out_hsync, pix_out_vsync            0.50    4
 east   pix_out_* of streams 3 to 5             0.22    4
 =====  ======================================  ======  =====
 
-The top's floorplan check passed on the database of run R13. The chip must
+The top's floorplan check passed on the database of run R46. The chip must
 reach the pixel pins from the west and east and the rest from the middle
 of the west edge, because the top's abstract leaves no route across the
 block.
@@ -470,8 +465,8 @@ scan_en on the test enable, so they are open in shift. The reset
 synchronizers are the only flip-flops with an asynchronous clear, and they
 take their scan input through a multiplexer on D, so the three resets must
 be held high while the chains shift. In func, scan_en is held at 0. The scan
-flush through all chains passed on the slice of run R08 and on the top of
-run R13.
+flush through all chains passed on the top of run R46, through the slices,
+and on the slice of run R47.
 
 9 Grid table and memory
 =======================
@@ -511,36 +506,7 @@ zero correction and counted in ERROR_ROWS.
 10 Known limitations
 ====================
 
-10.1 Sign-off state of the top
-------------------------------
-
-The sign-off command gave SIGNOFF FAIL on the top of run R13. The checks
-that did not pass are listed below. Run R14's route, signed off without
-its ECO, is given in its run record.
-
-====================================  ==============  ==================================================
-Check                                 Limit           Run R13
-====================================  ==============  ==================================================
-Setup at SS                           0 ps            -52.1 ps on 4 inputs that cross a slice row to
-                                                      stripes 5 and 2 (pix_in_data[211] worst)
-Port register skew, clk_pix, SS       57.9 ps         93.4 ps on pix_out_hsync and pix_out_vsync
-Data slew at SS                       200 ps          95 pins over, worst 462 ps
-Clock slew at TT                      60 ps           71.3 ps on 1 pin
-Static IR drop                        2%              2.50% on VDD, 2.25% on VSS
-Flat timing across the hierarchy      0 ps            SS setup -127.4 ps, stripe 2 in -89.9 ps,
-                                                      FF hold -13.9 ps
-DRC                                   clean           not run on R13
-====================================  ==============  ==================================================
-
-Hold is met at SS, TT and FF (+1.5 ps, +8.7 ps and +1.9 ps), and LVS and
-routing pass (run R13). drc was last run on the top of run R10, where it
-passed on the 328 windows of 1,638 that the command draws. On the route of
-run R12, with the ECO's clock pin pads, setup was met at SS (+11.0 ps). The
-setup misses of R13 come from repeaters that the ECO's slew repair put on
-long wires. R14's grid brought the IR drop within its share, 1.14% on
-VDD and 1.61% on VSS (section 6.1).
-
-10.2 Timing views
+10.1 Timing views
 -----------------
 
 The views are written by the timing model writer, which leaves the arcs
@@ -549,7 +515,7 @@ slew that a long wire brings to a pin. Flat timing across the hierarchy so
 reads the inputs that cross a slice row about 60 ps worse than the views do
 (run R12). Chip timing must apply the derate to the views itself.
 
-10.3 SRAM models
+10.2 SRAM models
 ----------------
 
 The 30 SRAMs are the kit's fakeram_256x128 and fakeram_256x64 macros, with
@@ -558,7 +524,7 @@ the block's power and its IR drop are therefore estimates (sections 2.1 and
 6.2). The design holds no memory self-test, and the SRAMs are reached only
 through the function.
 
-10.4 Commit and reset cases
+10.3 Commit and reset cases
 ---------------------------
 
 A few cases at the configuration ring have an outcome that depends on

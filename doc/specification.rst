@@ -841,7 +841,7 @@ which stands for the chip's upper metal. VDD is fed at x = 49.2 + 50i um
 and VSS at x = 24.2 + 50i um, both at y = 25 + 50j um. The straps are not
 fed along their whole length.
 
-The slice's share measured 0.64% on its signed-off layout (run R08). The
+The slice's share measured 0.64% on its routed layout of run R08. The
 top's share counts the slices' own power, 104.7 mW of the 109.5 mW in run
 R13, which enters the top's grid at their M6 pins.
 

@@ -70,7 +70,7 @@ A commit marked * ran with uncommitted changes to its scripts, which its
 record lists and the next commit holds. R38 is the clean run for release 1.1,
 whose top missed setup, and R39 is R38's top through the new swap step,
 run by hand; both are recorded in R38_release_run.rst. At the top, the DRC column counts the detailed router's violations; the
-rule deck's result on R10 is in its record. R14 was signed off on its
+rule deck's result on R10 is in its record. The sign-off command ran on R14's
 route without the ECO, whose detailed route stopped (DRT-1231), and R15's
 figures are the ECO's own estimate after its first round; both records
 give the commits at which each stage ran. R04 is a run of the top bench
@@ -82,15 +82,15 @@ old snake through global route. R17's figures are the flow's on its final
 database, whose first ECO round left 593 router violations. R19 is the
 first run of both levels from an empty build folder; its top's figures
 are the sign-off command's. R20 repeats R19's second ECO round and was
-signed off without drc, bench, coverage and mutants. R21 is a clean run
+run through sign-off without drc, bench, coverage and mutants. R21 is a clean run
 stopped after its slice missed setup; R22 adds a third ECO round to R20's
-top and R23 an ECO round to R21's slice, both run by hand and signed off
-on their timing, electrical and clock checks only. R24 is a clean run of
+top and R23 an ECO round to R21's slice, both run by hand and run through
+sign-off's timing, electrical and clock checks only. R24 is a clean run of
 commit 3fa1c4f whose slice gives SIGNOFF PASS; its top reads +24.1 ps in
 the flow, and its sign-off was not finished in that session. R25 repeated R22's round by sizing alone and was stopped
 when it sized nothing. R26 is R19's top after four ECO rounds at four
 commits, and gives SIGNOFF PASS. R27 is the release run, one clean make
-signoff of both levels at commit c91eb12, signed off at both levels and
+signoff of both levels at commit c91eb12, with SIGNOFF PASS at both levels,
 recorded in signoff.csv. R28 adds a fifth ECO round to R26's top to try the
 ring inputs' hold budget; its figures are the flow's, and its sign-off
 (run by hand at six threads) also gave SIGNOFF PASS. R29 is a clean make
@@ -109,8 +109,8 @@ figures are the flow's, with sign-off's timing group alone run on it
 RC fit's path limit, each with one change in a scratch checkout that its
 record gives; R34 and R35 stopped at the route stage, and R36, whose change
 the flow took at commit 3847ac0, ran to GDS without sign-off.
-R40 is the clean make signoff of release 1.1 at commit 972656c, signed off
-at both levels and with --release; it repeats R38's slice and R39's top
+R40 is the clean make signoff of release 1.1 at commit 972656c, with
+SIGNOFF PASS at both levels and with --release; it repeats R38's slice and R39's top
 figure for figure. R41 to R43 are the three attempts at the top's stage margin, each a change
 to the tree stage in a scratch build, run from R38's placed top through
 the route stage's global route and repair; their figures are the route
@@ -131,8 +131,8 @@ sign-off figures, and its top R45's tree and route stages. Its record,
 R47_clean_rebuild.rst, also holds the partial proof of the top's mutant 10.
 
 The pictures slice_place.png and top_place.png show the placed databases of
-R02 and R03, slice_final.png the signed-off slice of R27 and top_final.png
-(top_small.png at half size) the signed-off top of R46, both from the finishing stage's picture, scaled. Sign-off's
+R02 and R03, slice_final.png the slice of R27 and top_final.png
+(top_small.png at half size) the top of R46, both from the finishing stage's picture, scaled. Sign-off's
 timing, layout and deck groups on R06 pass but for electrical (4 SRAM data
 pins at 221 ps of slew against 200 ps), with 0.48% IR drop, 17.6 mW, and
 234 ps of clk_pix insertion at SS. They were made by flow/picture.tcl, for example::

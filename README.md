@@ -14,74 +14,57 @@ implemented on ASAP7 with the project's own OpenROAD flow.
 
 ## Status
 
-The RTL of commit 89bee66 is signed off at both levels, built by runs R45
-and R46 with the flow as of commit 6a6e9df. It mends two defects of release 1.1's top: the syncs of the
-cycle that takes a commit now follow the committed set, and the words of
-an abandoned fetch no longer give a frame start (the top bench's tests
-sync_commit and late_fetch fail on release 1.1's RTL and pass on it). R45
-is one `make signoff` at 89bee66: the slice gave SIGNOFF PASS, repeating
-release 1.1's slice figure for figure, and the top failed sign-off's
-electrical check on two pins over the slew limit after the second ECO
-round. R46 carries R45's top through two new rounds, the slew stage and
-the hold round (commits f52715c and 6a6e9df), and gave SIGNOFF PASS at the
-top in a run with `--record`, with setup +19.5 ps at SS and hold +11.2 ps
-at SS and +9.7 ps at FF. `signoff run --release` passed on the slice and
-on the top, with the top's recorded figures renewed by R46's run with
-`--record`. Flat timing across both levels' netlists passes in func and shift at SS and FF, with setup +20.1 ps at SS
-and hold +9.3 ps at FF. The record is runs/R45_top_sync_and_fetch.rst.
+The design of commit 89bee66 is not signed off: the RC fit misses its path
+limit at both levels, and no one `make signoff` has yet passed at the top.
+The sign-off command gave SIGNOFF PASS, also with `--release`, on the slice
+of run R45 and on the top of run R46, which was finished by hand on R45's
+build with the flow of commit 6a6e9df. These two levels are the delivered
+layout, and the table of targets gives their figures.
 
-What is not closed:
+The open items are listed below.
 
 - The RC fit misses its path limit at both levels after three attempts
-  (`runs/R34_rc_attempts.rst`). Both levels estimate wires with the
-  values fitted on the routed slice (run R17). The best figures are the
-  slice of R36, R38, R40 and R45, +4.60% of wire capacitance with 67 of
-  the 1,000 worst paths over 5%, and the top of R33, -0.37% with 329 paths
-  over (R46: -1.00%, 338). The decomposition of run R31 (`make
-  rc-decomposition`) names the causes: the estimate's M2 stubs from every
+  (`runs/R34_rc_attempts.rst`). Both levels estimate wires with the values
+  fitted on the routed slice of run R17. The slice reads +4.60% of wire
+  capacitance with 67 of the 1,000 worst paths over 5%, and the top -1.00%
+  with 338 paths over. The causes are the estimate's M2 stubs from every
   pin to its gcell centre, port nets in sparse surroundings at the slice,
   and at the top the pixel crossings in the slices' M6 bands, which read
-  0.105 fF/um alone and 0.24 to 0.26 fF/um with neighbours on both sides.
-  It stands in `signoff/pending`, and `make signoff` ends with it as a
-  failed own check.
-- The top's stage margin passes in R45 (10.4 ps: tree stage -18.2 ps,
-  routed and extracted -7.8 ps), where it missed in R38 and R40 (84.7 ps)
-  after three attempts (`runs/R41_top_tree_stage.rst`). No change to the
-  tree stage made it pass: the mended RTL's route stage reads 74 ps less
-  than R40's, on scan_in[20] into stripe 5 rather than the pixel
-  crossings, so the margin is met from the other side and may miss again
-  with another route stage.
-- `make signoff` as committed has not been run from an empty build folder
-  in one piece: R45 ran it at 89bee66, and R46 ran the two new top rounds,
-  finishing, sign-off and own checks by hand on R45's build. R47 ran it at
-  29191dd and was stopped in the top's first ECO round; its slice gave
-  R45's sign-off figures, and its top R45's tree and route stages.
+  0.105 fF/um alone and 0.24 to 0.26 fF/um with neighbours on both sides
+  (`make rc-decomposition`, run R31). The item stands in
+  `signoff/pending`, and `make signoff` ends with it as a failed own check.
+- `make signoff` with the committed flow has not run in one piece from an
+  empty build folder. The top's slew stage and hold round were added after
+  R45, and the one later attempt, R47 at commit 29191dd, was stopped in the
+  top's first ECO round after its slice had given R45's sign-off figures.
+- The top's stage margin passes with 10.4 ps to spare (tree stage
+  -18.2 ps, routed and extracted -7.8 ps). Three changes to the tree stage
+  did not close it (`runs/R41_top_tree_stage.rst`). It passes because the
+  route stage of the present RTL is worse, with scan_in[20] into stripe 5
+  as its worst path, so another route stage can miss it again.
 - Mutants 24 and 30 of the slice's draw, and 91 and 107 of its control
-  draw, still count as survivors in sign-off, which only its own proofs
-  can change. `make check-mutants-slice` proves 24 and 30 equal to the
-  original, and 91 and 107 equal wherever the interface defines
-  pix_out_data (pix_out_valid high), each under assumptions from the
-  interface and the specification (R30, R37).
+  draw, count as survivors in sign-off. `make check-mutants-slice` proves
+  24 and 30 equal to the original, and 91 and 107 equal wherever
+  pix_out_valid is high, each under assumptions from the interface and the
+  specification.
 - The top's draw leaves survivors 1, 10, 24 and 27, and 98 of its control
-  draw. `make check-mutants` proves 1, 24 and 27 equal to the original
-  (R16). 98 has been open since R04. 10 (dmu_grid_fill's '!frame_end'
-  stuck at 1 in bit 0 of cur_slot, slice 4) is proved equal at the fill
-  except for a frame start beat taken with fill_slot at 1 in the cycle of
-  frame_end (R47). That the top never delivers such a beat rests on
-  reasoning. No word of a new fetch reaches a link within two cycles of
-  the start of vertical blanking. An earlier fetch's frame start is
-  suppressed at the links by a one-bit toggle, which serves only because
-  that fetch's words leave the FIFO and the spine well within a frame,
-  ahead of every word of the new fetch. A proof of the case on the top
-  with abc pdr ran two hours undecided.
-- Design review finding R6-3 stays open: after a pixel reset with three
+  draw. `make check-mutants` proves 1, 24 and 27 equal to the original.
+  98 has no proof. 10 (dmu_grid_fill's '!frame_end' stuck at 1 in bit 0 of
+  cur_slot, slice 4) is proved equal at the fill except for a frame start
+  beat taken with fill_slot at 1 in the cycle of frame_end. That the top
+  never delivers such a beat rests on reasoning. No word of a new fetch
+  reaches a link within two cycles of the start of vertical blanking. An
+  earlier fetch's frame start is suppressed at the links by a one-bit
+  toggle, which serves only because that fetch's words leave the FIFO and
+  the spine well within a frame, ahead of every word of the new fetch. A
+  proof of the case on the top with abc pdr ran two hours undecided.
+- Design review finding R6-3 is open. After a pixel reset with three
   bursts outstanding at 3 us of read latency, the discard of their beats
-  outlasts the first start of vertical blanking and the first fetch
-  starts for the third frame after the reset (the Interface, section 7.2,
-  states the outcome).
-
-The ECO's slew repair that keeps its 25 ps margin off the top's nets on
-setup paths within 100 ps (commit f5cdac8, R44) is in R45's flow.
+  outlasts the first start of vertical blanking, and the first fetch
+  starts for the third frame after the reset, as the CONON-DMU Interface
+  states in section 7.2.
+- The top's worst data slew is 198.2 ps at SS against the limit of
+  200 ps, on a net that crosses slice 3 and that no stage changes.
 
 ## Release 1.1
 
@@ -91,17 +74,20 @@ in it and `signoff run --release` passed on each level's build, from a
 checkout of the same commit. The slice's recorded figures equal R40's,
 and the top's rows of `runs/signoff.csv` were renewed with `--record` on
 R39's top, whose figures R40 repeats to the last digit. The RC fit's path
-limit and the top's stage margin stood open with the release, and the
-hand-off views are built as for release 1.0 below. R46's hand-off views
-of the top were written the same way.
+limit and the top's stage margin (84.7 ps against 25 ps) stood open with
+the release, and the hand-off views are built as for release 1.0 below.
+R46's hand-off views of the top were written the same way.
 
 ## Release 1.0
 
 Release 1.0 is the design of commit c91eb12 as built by run R27, one
 `make signoff` from an empty build folder. Both levels gave SIGNOFF PASS
 in it and again with `--record`, and `signoff run --release` passed on the
-slice and on the top, on R27's build at commit dc9c2ce. `make signoff` also builds the hand-off views of both levels under
-`build/handoff/LEVEL` (`make handoff LEVEL=...` alone):
+slice and on the top, on R27's build at commit dc9c2ce. The RC fit stood
+open with it: the slice read +2.06% of wire capacitance with 117 of the
+1,000 worst paths over 5%, and the top, on its own fit of run R14, +12.76%
+with 296. `make signoff` also builds the hand-off views of both levels
+under `build/handoff/LEVEL` (`make handoff LEVEL=...` alone):
 
 | View | Files |
 |---|---|
@@ -127,14 +113,14 @@ that respect.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Pixel clock | 864 MHz (1.1574 ns) | both levels signed off at 1.1574 ns | R45 slice, R46 top, 6a6e9df |
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +24.7 ps (+148.5 ps TT, +204.5 ps FF); top +19.5 ps (+149.3 ps TT, +252.3 ps FF); release 1.1: top +16.1 ps (R40, 972656c); release 1.0: slice +10.3 ps, top +22.7 ps (R27, c91eb12) | R45 slice, R46 top, 6a6e9df |
-| Hold at SS and FF, 8 ps | >= 0 | slice +31.3 ps SS, +22.3 ps TT, +11.6 ps FF; top +11.2 ps SS, +12.7 ps TT, +9.7 ps FF; release 1.1: top +12.5, +15.4, +9.9 ps (R40, 972656c); release 1.0: slice +11.1 ps FF, top +10.1 ps FF (R27, c91eb12) | R45 slice, R46 top, 6a6e9df |
-| Slew and capacitance | within Liberty and 200 ps | no pin over at either level (sign-off's electrical check); worst slew 152.1 ps (slice) and 198.2 ps (top, wire12078/A) at SS; R45's top before the slew stage: 2 pins over, 236.5 and 213.5 ps | R45 slice, R46 top, 6a6e9df |
+| Pixel clock | 864 MHz (1.1574 ns) | SIGNOFF PASS at both levels at 1.1574 ns | R45 slice (89bee66), R46 top (6a6e9df) |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 35 ps | WNS >= 0 | slice +24.7 ps (+148.5 ps TT, +204.5 ps FF); top +19.5 ps (+149.3 ps TT, +252.3 ps FF) | R45 slice (89bee66), R46 top (6a6e9df) |
+| Hold at SS and FF, 8 ps | >= 0 | slice +31.3 ps SS, +22.3 ps TT, +11.6 ps FF; top +11.2 ps SS, +12.7 ps TT, +9.7 ps FF | R45 slice (89bee66), R46 top (6a6e9df) |
+| Slew and capacitance | within Liberty and 200 ps | no pin over at either level (sign-off's electrical check); worst slew 152.1 ps (slice) and 198.2 ps (top, wire12078/A) at SS | R45 slice (89bee66), R46 top (6a6e9df) |
 | Throughput, top | >= 5.18 Gpixel/s | 5.184 Gpixel/s | top bench in R46's sign-off, 6a6e9df |
 | Throughput, slice | >= 0.864 Gpixel/s | 0.864 Gpixel/s | slice bench in R45's sign-off, 89bee66 |
-| Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R45 slice, R46 top, 6a6e9df |
-| SLVT share | <= 32% of cells | slice 16.02% routed; top 5.74% routed (check-slvt) | R45 slice, R46 top, 6a6e9df |
+| Pixel latency | <= 16 cycles, equal in all slices | 12 in every run of both benches, all six streams | R45 slice (89bee66), R46 top (6a6e9df) |
+| SLVT share | <= 32% of cells | slice 16.02% routed; top 5.74% routed (check-slvt) | R45 slice (89bee66), R46 top (6a6e9df) |
 | Slice utilization | 52% | 52% placed, 56.1% routed with the tree and hold buffers | R08 |
 | Slice aspect | about 1.6 | 1.600 | R08 |
 | Slice free M6 | a third of the tracks | 936 of 2,768 tracks (33.8%) in 24 bands | R02 |
@@ -142,17 +128,16 @@ that respect.
 | Design cells | about 164,000 | 171,571 logic cells at both levels (sign-off count) | R46, 6a6e9df |
 | Top cells of its own | 14,000 planned | 14,209 logic cells (the FIFO entry grew from 80 to 85 bits) | R46, 6a6e9df |
 | Top channels | <= 12 um | 12 um, spine 60.456 um, die 382.752 x 419.04 um | R10, b978885 |
-| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.39%; top 1.62% worst rail with the slices' power | R45 slice, R46 top, 6a6e9df |
-| Power | estimate | slice 17.48 mW; top with six slices 109.40 mW | R45 slice, R46 top, 6a6e9df |
+| Static IR drop | 3% a rail (1% slice, 2% top) | slice 0.39%; top 1.62% worst rail with the slices' power | R45 slice (89bee66), R46 top (6a6e9df) |
+| Power | estimate | slice 17.48 mW; top with six slices 109.40 mW | R45 slice (89bee66), R46 top (6a6e9df) |
 | Slice clock insertion | <= 200 ps at SS (plan) | 196.1 ps | R27, c91eb12 |
-| Clock slew at TT | <= 60 ps | slice 21.8 ps; top 33.0 ps, no pin over at any corner | R45 slice, R46 top, 6a6e9df |
-| Port register skew, clk_pix | <= 57.9 ps | slice 32.6 ps; top 19.2 ps at SS (sign-off's port_skew items) | R45 slice, R46 top, 6a6e9df |
-| RC fit | within 5% of OpenRCX | slice: wire capacitance +4.60%, 67 of the 1,000 worst paths over 5% (port and scan paths); top with the slice's values: -1.00%, 338 paths over 5% (pixel crossings), best -0.37%, 329 paths (R33, 90a96c2); three attempts recorded | R45 slice, R46 top, 6a6e9df |
-| RC fit, release 1.0 | within 5% of OpenRCX | slice +2.06%, 117 paths over 5%; top on its own fit from R14 +12.76%, 296 paths over 5% | R27, c91eb12 |
-| Post-CTS correlation | within 25 ps | slice 24.1 ps, pass; top 10.4 ps, pass (tree stage -18.2 ps, routed -7.8 ps); release 1.1: top 84.7 ps, fail (R40, 972656c); release 1.0: slice 16.7 ps, top 7.0 ps (R27, c91eb12) | R45, 89bee66 |
+| Clock slew at TT | <= 60 ps | slice 21.8 ps; top 33.0 ps, no pin over at any corner | R45 slice (89bee66), R46 top (6a6e9df) |
+| Port register skew, clk_pix | <= 57.9 ps | slice 32.6 ps; top 19.2 ps at SS (sign-off's port_skew items) | R45 slice (89bee66), R46 top (6a6e9df) |
+| RC fit | within 5% of OpenRCX | not met (signoff/pending); slice: wire capacitance +4.60%, 67 of the 1,000 worst paths over 5% (port and scan paths); top with the slice's values: -1.00%, 338 paths over 5% (pixel crossings), best -0.37%, 329 paths (R33, 90a96c2); three attempts recorded | R45 slice (89bee66), R46 top (6a6e9df) |
+| Post-CTS correlation | within 25 ps | slice 24.1 ps, pass; top 10.4 ps, pass (tree stage -18.2 ps, routed -7.8 ps) | R45, 89bee66 |
 | Flat timing across the hierarchy | no negative slack | func and shift: setup +20.1 ps at SS (func), +562.4 ps (shift), hold +11.2 ps at SS and +9.3 ps at FF; stripe 0 out +105.4 ps (DR-12) | R46, 6a6e9df |
-| DRC and LVS | clean | slice drc (44 sampled windows of 216) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R45 slice, R46 top, 6a6e9df |
-| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in R45's `make signoff` and with --release; top: SIGNOFF PASS in R46 with --record and with --release; release 1.1 from one clean `make signoff` and with --release (R40, 972656c), release 1.0 the same (R27, c91eb12) | R45 slice, R46 top, 6a6e9df |
+| DRC and LVS | clean | slice drc (44 sampled windows of 216) and lvs pass; top drc (328 sampled windows of 1,638), lvs and routing pass | R45 slice (89bee66), R46 top (6a6e9df) |
+| Sign-off | SIGNOFF PASS at both levels | slice: SIGNOFF PASS in R45's `make signoff` and with --release; top: SIGNOFF PASS in R46, finished by hand on R45's build, with --record and with --release; not yet in one `make signoff` at the top | R45 slice (89bee66), R46 top (6a6e9df) |
 
 ## Test command
 
